@@ -1,0 +1,433 @@
+Goulburn-FMT specification
+==========================
+
+Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of the polyphase filter bank, cuts every channel sample to a 2-bit code against a threshold of its own, collects 800-sample epochs in a double-buffered reorder memory of eight 512 x 32 SRAMs, and sends each epoch as one frame on a 64-bit AXI4-Stream, aligned to the station's 1PPS. Thresholds, header fields and per-channel level counts are reached over APB.
+
+The block is flat, in IHP SG13G2, with a core clock of 120 MHz. The ports, registers and frame format are in the interface document (Goulburn-FMT interface). This document gives the function, the structure that realizes it and the figures derived from it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - channel slots per stream, ``CHANNELS`` (C)
+     - 16 (accepted 12 to 16)
+   * - samples per channel per epoch
+     - 800
+   * - epoch
+     - 800 bank frames, 1,600 ``clk`` cycles at the bank's full rate
+   * - epochs per second
+     - 75,000
+   * - words per channel per epoch
+     - 50 of 32 bits (16 samples each)
+   * - frame
+     - 32 + 400C bytes, 4 + 50C beats (6,432 bytes, 804 beats at 16)
+   * - input rate after requantization
+     - 2 x 8 x 2 = 32 bits per cycle
+   * - output load at 16 channels
+     - 804 beats in 1,600 cycles (50.25%)
+
+Each channel runs at 60 MS/s whatever C is, so a channel gets one sample every two cycles on average and an epoch always lasts 1,600 cycles. At 16 channels the bank sends a beat in every cycle, and at 12 channels on three cycles out of four.
+
+Data flow
+---------
+
+Samples and bank frames
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane i of a beat with phase p carries channel (p + i) mod C. Samples are ordered by cycle and then by lane. A bank frame is the run of C samples that starts with a channel 0 sample in that order, so it holds one sample of every channel. Channel 0 sits in lane (C - p) mod C of a beat, and a bank frame starts in that beat when this lane is below 8. At 16 channels the frames start in lane 0 of the phase-0 beats. At 12 channels the phases run 0, 8, 4 and frames start in lane 0 of the phase-0 beats and in lane 4 of the phase-8 beats, so a frame can start in the middle of a beat.
+
+Expected phase
+~~~~~~~~~~~~~~
+
+After ``ENABLE`` is set, the first beat that is good in form locks the expected phase to its phase. A beat is good in form when both streams are valid and carry the same phase, below C. From then on every beat cycle advances the expected phase by 8 modulo C. A beat cycle is a cycle in which either stream is valid. A cycle in which neither stream is valid is a gap and advances nothing, so gaps delay samples but never shift them.
+
+A beat cycle is good when it is good in form and its phase equals the expected phase. Every other beat cycle after the lock is a beat fault (see "Beat faults"). Beats before the lock are discarded and not counted.
+
+Pipeline
+~~~~~~~~
+
+The core domain is one pipeline. Each stage is one ``clk`` cycle and one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Register
+   * - s1
+     - ``fmt_input_stage``, ``fmt_epoch_ctrl``
+     - beat and ``tim_pps`` at the pins
+   * - s2
+     - ``fmt_input_stage``, ``fmt_epoch_ctrl``
+     - second register of beat and ``tim_pps``
+   * - s3
+     - ``fmt_epoch_ctrl``, ``fmt_crossbar``
+     - beat control (phase, fault, frame split, epoch marks, descriptor) and the beat's data
+   * - s4
+     - ``fmt_crossbar``
+     - samples in channel slots
+   * - s5
+     - ``fmt_requant``
+     - 2-bit codes
+   * - s6
+     - ``fmt_corner_turn``, ``fmt_level_counter``
+     - shift words, high-magnitude counts
+   * - s7
+     - ``fmt_corner_turn``
+     - hold words (copied after the 16th sample)
+   * - s8
+     - ``fmt_corner_turn``
+     - write request (one word per stream per cycle)
+   * - s9
+     - ``fmt_reorder_mem``
+     - address, data and enables at the macro pins; the macro writes at the next edge
+
+The read side is a second pipeline from the issue decision (r0) in ``fmt_read_issue``: the macro takes MEN, REN and the address at r1, the capture register takes A_DOUT at r2, the beat register in ``fmt_frame_packer`` at r3, and the output FIFO at r4. The FIFO's pop returns a credit through one register, so a credit comes back about six cycles after its read was issued. A beat leaves the FIFO through a two-entry register slice to the ports.
+
+1PPS and ``tim_pps`` pass the same two registers as the beats, so the epoch controller compares the edge cycle with the beat cycle at the pins.
+
+Epochs and the 1PPS
+-------------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A 1PPS edge is a cycle in which ``tim_pps`` is high after a cycle in which it was low, with ``ENABLE`` set. The edge register runs whether the block is enabled or not.
+
+- After the lock, no epoch starts before the first edge. An epoch starts with the first bank frame whose channel 0 sample arrives at the pins in or after the cycle of the edge. The first epoch is epoch 0, and its seconds count is the one that ``SECONDS`` shows (or the loaded one, see below). Both streams start on the same bank frame, so every channel of a frame comes from the same bank frames.
+- Later epochs follow every 800 bank frames. The epoch number counts 0 to 74,999. At the wrap from 74,999 to 0 the seconds count steps by one.
+- An edge is on time when the first bank frame at or after it is the frame at which the epoch number wraps. The epochs then carry on unchanged.
+- Each epoch started takes the next sequence number, counted from 0 after reset, whether the epoch is kept or dropped.
+- The level counters use the same second of 75,000 epochs, so the header's seconds count and the counters' second always agree.
+
+Missing, extra and displaced edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A wrap with no edge since the previous wrap or start sets ``MISSING`` in ``STATUS``, counts a missing second and sets the missing flag of the epoch that starts at the wrap. The count goes on.
+- An edge whose first bank frame is not the wrap frame is off time. It abandons the epoch in progress at that frame, which is never sent, and restarts the epochs from that frame with epoch number 0. This is a resync. It sets ``RESYNC``, counts a resync and sets the resync flag of the new epoch.
+- A resync steps the seconds count by one if the abandoned epoch number was 37,500 or more, and leaves it unchanged otherwise. The new second is then labelled by the nearest second. An edge one bank frame early (epoch 74,999 abandoned) and an edge one bank frame late (epoch 0 abandoned, after the wrap stepped the count) both give S + 1 for the second that starts at the edge.
+- A displaced edge therefore costs one abandoned epoch and puts the epochs back on the edge, and a later on-time edge changes nothing. An extra edge inside a second is a resync like any other.
+- An edge that arrives before the first bank frame after the previous edge was taken replaces it, so a frame start consumes at most one edge.
+
+Abandoning an epoch
+~~~~~~~~~~~~~~~~~~~
+
+An epoch is abandoned at a bank-frame boundary of the input. Its last words are still in the corner turn at that time, and so are the last words of the epoch before it, for up to about 20 cycles after that epoch ended. Only the abandoned epoch is cancelled:
+
+- Every epoch that gets a buffer gets a 3-bit tag. The tag and buffer travel with its samples through the crossbar, the requantizer and the corner turn, and each word carries them to the write port.
+- The abandoned epoch's buffer goes from FILLING to FREE at once. A word is written only while its buffer is FILLING with the same tag, so the abandoned epoch's remaining words are discarded, and its buffer can take the restarted epoch.
+- The previous epoch keeps its buffer and tag, and its remaining writes complete. An edge one cycle after a wrap thus sends the finished epoch 74,999 and discards only the epoch 0 that had just begun.
+- The abandoned epoch's missing and dropped flags pass to the next epoch that is kept.
+
+Clearing ``ENABLE`` abandons the epoch in progress in the same way at the next bank frame, and no new epoch starts.
+
+Loading the time
+~~~~~~~~~~~~~~~~
+
+With ``TIME_LOAD`` set, the next epoch start, whether first, regular, wrap or resync, takes its seconds count from ``SEC_LOAD`` and its epoch number from ``EPOCH_LOAD``, and sets the header's time-loaded flag. Software loads the time before it sets ``ENABLE``, so that the first epoch carries the right second. Loading an epoch number other than 0 moves the wrap, so the next edge resyncs.
+
+Channel epochs
+~~~~~~~~~~~~~~
+
+An epoch starts at a bank frame, which may start inside a beat. Each channel therefore starts the new epoch at its own first sample of that frame. The epoch controller marks the frame split in each beat (the lane of channel 0, or 8 when no frame starts there) and whether the samples below and above the split are the first of the newest epoch. Each channel slot takes its epoch's descriptor (tag, buffer, keep, count, second start) with that mark. The requantizer switches the channel's threshold, the level counter takes the channel's snapshot, and the corner turn starts the channel's word 0, all at that same sample. At 12 channels with an epoch starting in lane 4, channels 8 to 11 in lanes 0 to 3 finish epoch n while channels 0 to 3 in lanes 4 to 7 begin epoch n + 1.
+
+Thresholds and requantization
+-----------------------------
+
+Each sample x is cut to a 2-bit code: bit 1 is the sign (1 for x < 0), bit 0 is 1 when the absolute value of x is at or above the channel's threshold (0 to 255). A threshold of 0 makes every sample high, and one above 128 makes every sample low.
+
+- Software writes the shadow thresholds and then sets ``COMMIT``. The next epoch start takes the request. It clears ``COMMIT``, steps the count of sets applied, and marks its start beat. When that beat reaches the requantizer, the shadow set is copied to the committed set. Each channel then loads its active threshold from the committed set at its own first sample of the epoch (from the shadow set directly in the start beat itself).
+- One frame therefore uses one threshold set, however many writes an update takes and wherever the epoch starts inside a beat.
+- The header carries the count of sets applied, modulo 256, as of its epoch.
+
+Level counters
+--------------
+
+Each channel counts its high-magnitude samples (bit 0 of the code set, beat not faulted) while epochs run. At the channel's first sample of an epoch numbered 0 (a wrap, a resync or the first epoch), the count goes to the channel's snapshot and counting starts again with that sample. At the same point ``COUNT_SECOND`` takes the seconds count that ``SECONDS`` showed before the new second started. Clearing ``ENABLE`` ends the second in the same way. A count fits 26 bits (60,000,000 samples a second at most). The snapshot stays readable until the next second ends.
+
+Corner turn
+-----------
+
+Each stream's corner turn keeps a 32-bit shift word for each channel. The code of sample s of the channel's epoch goes to bits 2(s mod 16) + 1 and 2(s mod 16) of word s div 16. After the 16th sample of a word, the word and its address (channel c, word t, buffer, tag, fault flag) are copied to the channel's hold word. Hold words are written out one per cycle per stream, lowest channel first. At 16 channels with phases 0 and 8, channels 0 to 7 complete their words in one cycle and channels 8 to 15 in the next, and the 16 words leave over the next 16 cycles, well before the channels' next words complete 32 cycles later.
+
+A word is written only when its epoch was kept, and only while its buffer is FILLING with its tag. Every channel has 800 sample positions in every epoch, so every word position is written once, and the fill side counts 50C words a stream.
+
+Beat faults
+-----------
+
+A beat fault keeps its place in the sample order. After the lock, a beat cycle whose phases differ between the streams, whose phase is at or above C or differs from the expected phase, or in which only one stream is valid, is taken as a beat at the expected phase. Its samples in both streams are replaced by code 00, are not counted by the level counters, and set the bad-beat flag of every epoch that they belong to. The fault sets ``BAD_BEAT`` and is counted. All sample, frame and epoch counts advance as for a good beat, so no channel gains or loses a sample and the buffer swap still comes on the epoch's last write.
+
+If the bank's phase has really moved, every beat from then on is a fault. Software sees ``BAD_BEAT`` and clears and sets ``ENABLE`` to lock again.
+
+Memory organization
+-------------------
+
+The reorder memory has two buffers of four banks, each bank one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` of 512 words. Stream A owns banks 0 and 1 of each buffer and stream B banks 2 and 3, so the two corner turns never meet at a write port.
+
+- Word t (0 to 49) of channel c goes to bank t[0] of its stream's pair, at row {c[3:0], t[5:1]}. The two words of an output beat (t = 2k and 2k + 1) are at one row of the two banks of a pair, so a beat is one read of two banks with one address. A buffer holds 2,048 words against the 50C x 2 needed (1,600 at 16).
+- Macro N is bank N mod 4 of buffer N div 4. Buffer 0 is the upper macro row and buffer 1 the lower row.
+
+Buffer states
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - When
+   * - FREE
+     - FILLING
+     - an epoch starts and takes the buffer (buffer 0 first when both are free); its tag steps and its word counts clear
+   * - FILLING
+     - FULL
+     - both streams have written 50C words with the buffer's tag
+   * - FILLING
+     - FREE
+     - its epoch is abandoned
+   * - FULL
+     - DRAINING
+     - the read sequencer takes it, once no buffer is draining
+   * - DRAINING
+     - FREE
+     - the last beat of its frame has been read
+
+An epoch starts only in a FREE buffer. If neither buffer is free at an epoch start, that epoch is dropped: it takes its sequence number, sets ``DROP``, is counted, sets the dropped flag of the next epoch kept, and its samples are not written. At most one buffer is FULL at a time, because a FULL buffer waits only while the other is draining, and the next epoch start then finds no free buffer. Frames therefore leave in epoch order.
+
+The last word of an epoch is written some cycles after its last sample, so the fill side swaps on its own word counts and not on the sample count. Both buffers can be FILLING for those few cycles.
+
+Descriptors
+~~~~~~~~~~~
+
+At each epoch start that takes a buffer, the epoch controller stores the epoch's descriptor with the buffer: seconds count, epoch number, sequence number, header flags (missing, resync, dropped, time loaded) and the count of threshold sets. The fill side adds the bad-beat flag when it writes a faulted word. The frame packer forms the header from the draining buffer's descriptor.
+
+Read issue and output
+---------------------
+
+The read issue loop is one cycle by architecture. A credit count holds the free output FIFO entries less the beats in flight, eight after reset. In every cycle in which the count is above zero and the draining buffer has beats left, the sequencer issues one beat and the count falls by one. Each FIFO pop returns a credit one cycle later.
+
+- A frame is issued as four header beats and then 50C data beats: stream A channel 0 beats 0 to 24, then channel 1 and so on, then stream B. A data beat raises MEN and REN on the two banks of one pair in the draining row, with the row address {c, k}. The same cycle's decision reaches all eight macros.
+- The read address is a register that always holds the address of the next beat. Only MEN and REN depend on the issue decision.
+- Header beats read no macro. They travel the same pipeline as a marker and are formed from the descriptor at the beat register.
+- Every macro's A_DOUT is captured in every cycle by an ungated register with no logic before it. The beat register selects the two captured words of the pair, or the header words, and marks the last beat.
+- The FIFO has eight entries. The round trip of about six cycles is shorter than the FIFO, so a beat can leave in every cycle while ``fs_tready`` is high.
+- The output register slice has a main and a skid register. ``fs_tready`` enables only these two registers, and the FIFO sees the slice's registered ready.
+- The draining buffer becomes FREE when its last beat is issued.
+
+At 16 channels a frame is 804 beats every 1,600 cycles. With ``fs_tready`` high on 60% of cycles the drain takes about 1,340 cycles on average, ahead of the next epoch.
+
+Registers and the bridge
+------------------------
+
+The register file ``fmt_regs`` is in the core domain. ``fmt_apb_bridge`` is an APB3 slave in the ``apb_pclk`` domain that passes each access to the core domain by a four-phase request and acknowledge.
+
+1. In the setup phase of an access the bridge loads the address, write data and direction into its holds. If the core domain is out of reset, it raises the request.
+2. The core side sees the request through ``fmt_sync``, carries out the access in ``fmt_regs`` in one cycle, loads the read data and error into its holds and raises the acknowledge.
+3. The APB side sees the acknowledge through ``fmt_sync``, raises ``apb_pready`` with the held read data and error, and lowers the request.
+4. The core side sees the request fall and lowers the acknowledge. The APB side starts no new request until it has seen the acknowledge low.
+
+The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's reset through a synchronizer. The APB side answers an access with ``apb_pslverr`` at once while it sees the core domain in reset, and abandons a request in flight with ``apb_pslverr`` when the core reset appears. The core side drops its acknowledge while it sees the APB domain in reset.
+
+An access takes about eight ``apb_pclk`` cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - the bank's 1,920 MS/s sample clock divided by 16, outside the block
+   * - ``apb_pclk``
+     - 20 ns (50 MHz)
+     - asynchronous to ``clk``
+
+- Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns) and ``scan_mode`` and ``scan_en`` are high. In ``func`` both are low.
+- Each reset is asserted asynchronously and released through ``fmt_reset_sync``, two registers on its own clock. ``scan_mode`` bypasses the synchronizers.
+- Clock gates ``fmt_clock_gate`` (``sg13g2_slgcp_1``) cover the corner-turn hold words, the count snapshots and the register file. The capture registers are never gated. The gates' test enable is ``scan_en``.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The APB side must see a core reset through its synchronizer (up to three ``apb_pclk`` cycles), abandon the request and wait for the acknowledge synchronizer to show low (three more), about 120 ns or 15 ``clk`` cycles. ``rst_n`` must therefore be held for 32 ``clk`` cycles (267 ns), which also covers the two synchronizer registers and every pipeline stage, since all core registers reset at once.
+
+The core side must see an APB reset through its synchronizer and drop the acknowledge (up to four ``clk`` cycles), and the APB side's registers must clear. ``apb_presetn`` must therefore be held for 8 ``apb_pclk`` cycles (160 ns, 19 ``clk`` cycles).
+
+A reset of one domain alone leaves the other domain running. A core reset ends any frame on ``fs_*`` without ``fs_tlast`` and clears every register, count and buffer. An APB reset changes nothing in the core domain.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``fmt_input_stage`` (x2)
+     - registers a stream's 69 bits at the pins (s1) and once more towards the crossbar (s2)
+   * - ``fmt_epoch_ctrl``
+     - expected phase, beat faults, 1PPS edge, bank frame and epoch counters, seconds and sequence, buffer states, tags, drop and resync, descriptors, threshold commit
+   * - ``fmt_crossbar`` (x2)
+     - puts each lane in its channel slot by the expected phase (s3 to s4), and marks each slot's first sample of an epoch
+   * - ``fmt_requant`` (x2)
+     - committed and active thresholds, 2-bit codes (s5)
+   * - ``fmt_level_counter`` (x2)
+     - 26-bit count and snapshot for each channel
+   * - ``fmt_corner_turn`` (x2)
+     - shift and hold words for each channel, one write a cycle to its stream's banks
+   * - ``fmt_reorder_mem``
+     - eight ``fmt_sram_512x32``, address and enable steering, capture registers
+   * - ``fmt_read_issue``
+     - credit count and read sequencer
+   * - ``fmt_frame_packer``
+     - beat register, header beats, output FIFO, register slice, AXI4-Stream master
+   * - ``fmt_apb_bridge``
+     - APB3 slave and the request and acknowledge crossing
+   * - ``fmt_regs``
+     - register file and event counters
+   * - ``fmt_sram_512x32``, ``fmt_clock_gate``, ``fmt_sync``, ``fmt_reset_sync``
+     - wrappers of the SRAM macro, the clock gate cell and the synchronizers
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+``fmt_pkg`` holds ``CHANNELS`` and the widths derived from it. All core units take ``clk`` and the synchronized core reset ``rst_n`` (active low, asynchronous). Per-channel fields are packed vectors with channel c in the c-th slice.
+
+Beat control, ``fmt_epoch_ctrl`` to both ``fmt_crossbar`` (s3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ctl_valid``
+     - 1
+     - a beat cycle after the lock
+   * - ``ctl_phase``
+     - 4
+     - expected phase of the beat
+   * - ``ctl_bad``
+     - 1
+     - beat fault; samples are replaced
+   * - ``ctl_split``
+     - 4
+     - lane of channel 0 when a bank frame starts in the beat, else 8
+   * - ``ctl_first_lo``, ``ctl_first_hi``
+     - 1, 1
+     - the samples below, and at or above, the split are first samples of the newest epoch
+   * - ``ctl_commit``
+     - 1
+     - the beat starts an epoch that applies a new threshold set
+   * - ``ctl_tag``, ``ctl_buffer``, ``ctl_keep``, ``ctl_count``, ``ctl_second``
+     - 3, 1, 1, 1, 1
+     - descriptor of the newest epoch: tag, buffer, kept, counted by the level counters, first epoch of a second
+
+Slots, ``fmt_crossbar`` to ``fmt_requant`` (s4): ``slot_valid`` [C], ``slot_sample`` [8C], ``slot_first`` [C], and ``slot_bad``, ``slot_commit``, ``slot_tag``, ``slot_buffer``, ``slot_keep``, ``slot_count``, ``slot_second`` as the beat control.
+
+Codes, ``fmt_requant`` to ``fmt_level_counter`` and ``fmt_corner_turn`` (s5): ``code_valid`` [C], ``code_value`` [2C], ``code_first`` [C], and ``code_bad``, ``code_tag``, ``code_buffer``, ``code_keep``, ``code_count``, ``code_second``.
+
+Each channel of the level counter and the corner turn latches the descriptor fields with its first mark and uses them until its next first mark.
+
+Writes and buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Width
+     - Meaning
+   * - ``wr_valid``, ``wr_buffer``, ``wr_bank``, ``wr_row``, ``wr_data``
+     - corner turn, reorder memory
+     - 1, 1, 1, 9, 32
+     - write request of one stream (s8)
+   * - ``word_done``, ``word_buffer``, ``word_bad``
+     - corner turn, epoch controller
+     - 1, 1, 1
+     - a word was written, its buffer and fault flag
+   * - ``buffer_filling``, ``buffer_tag``
+     - epoch controller, corner turns
+     - 2, 6
+     - buffers that are FILLING and their tags
+   * - ``buffer_full``
+     - epoch controller, read issue
+     - 2
+     - buffers that are FULL
+   * - ``drain_start``, ``drain_buffer``, ``drain_done``
+     - read issue, epoch controller
+     - 1, 1, 1
+     - a FULL buffer is taken, which, and its last beat issued
+   * - ``rd_en``, ``rd_pair``, ``rd_buffer``, ``rd_addr``
+     - read issue, reorder memory
+     - 1, 1, 1, 9
+     - read of one pair of one buffer; ``rd_en`` is the issue decision
+   * - ``cap_data``
+     - reorder memory, frame packer
+     - 256
+     - the eight capture registers, macro N in slice N
+   * - ``credit_return``
+     - frame packer, read issue
+     - 1
+     - a FIFO entry was popped
+   * - ``desc_seconds``, ``desc_epoch``, ``desc_sequence``, ``desc_flags``, ``desc_sets``
+     - epoch controller, frame packer
+     - 64, 34, 64, 10, 16
+     - descriptors of buffers 0 and 1 (flags: missing, resync, dropped, bad beat, time loaded)
+
+Registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Width
+   * - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``
+     - bridge, register file
+     - 1, 1, 10, 32
+   * - ``rsp_rdata``, ``rsp_error``
+     - register file, bridge (same cycle as ``req_valid``)
+     - 32, 1
+   * - ``ctrl_enable``, ``commit_pending``, ``time_pending``, ``sec_load``, ``epoch_load``
+     - register file, epoch controller
+     - 1, 1, 1, 32, 17
+   * - ``commit_taken``, ``time_taken``
+     - epoch controller, register file
+     - 1, 1
+   * - ``event_missing``, ``event_resync``, ``event_drop``, ``event_bad_beat``
+     - epoch controller, register file
+     - 1 each
+   * - ``running``, ``locked``, ``seconds``, ``epoch``, ``sequence``, ``count_second``
+     - epoch controller, register file
+     - 1, 1, 32, 17, 32, 32
+   * - ``thresh_a``, ``thresh_b``
+     - register file, requantizers
+     - 8C each
+   * - ``count_a``, ``count_b``
+     - level counters, register file
+     - 26C each
+   * - ``station``, ``user``
+     - register file, frame packer
+     - 32 each
+
+Floorplan and clocking
+----------------------
+
+The outline is 5:1, between the filter bank on the north edge and the timing block on the south edge, at a starting utilization of 52% with the macros counted. The plan's estimate is about 610,000 um2 of cells and 637,800 um2 of macros (eight of 416.64 x 191.34 um), a core of about 2.40 mm2 or 3,460 x 690 um. The first synthesis fixes the figures.
+
+- The macros form two rows of four. The lower row (buffer 1) sits on the south core edge, mirrored (MX) so that its pins face north. The upper row (buffer 0) is unmirrored, with its pins facing south. The pins of all eight face one inner channel of about 70 um. Columns are about 60 um apart, so the array is about 1,850 x 453 um.
+- Columns 0 and 1 (stream A) lie under the west half of the north edge and columns 2 and 3 (stream B) under the east half, so each stream's words run south to its own banks.
+- The north band above the array holds the input registers at their pins, both crossbars, the requantizers and part of the corner-turn words, near 60% density.
+- The level counters and the rest of each stream's corner turn go to the ends beside their stream: stream A's to the west end, stream B's to the northern part of the east end. The west end also holds the bridge, the register file and the epoch controller, and ``tim_pps`` enters on the south edge there.
+- The east end holds the frame packer and the output FIFO in its southern part. The output registers and the ``fs_tready`` register sit within about 200 um of the south-east corner, where no macro and no dense logic stands, so that both the base pins on the east edge and the revision B pins on the eastern 600 um of the south edge are near. The placement density there is kept low to leave room for the revision B buffers.
+- Each macro's capture register and its write data and address drivers sit in the inner channel at its pins. The macros' hold times at the slow corner (0.94 to 1.02 ns on A_ADDR at real clock slews, up to 1.38 ns in the tables) take about two delay cells a pin, about 700 in the channel.
+- ``clk`` enters at the middle of the north edge. Its tree has its own trunk along the long axis, with leaves of at most 8 sinks. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every corner, and the port registers within 500 ps of the mean arrival.

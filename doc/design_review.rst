@@ -1,0 +1,84 @@
+Goulburn-FMT design review
+==========================
+
+The block plan was reviewed before design work by working concrete cases through it. A second reading of the plan against the requirements added the cases S1 to S4. Each finding below changed the plan or the specification, and each has a covering test or run. The runs are those of the testbench ``goulburn_fmt_tb`` (see the test plan) and the flow records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 16 channels a 1PPS edge in the cycle of the phase-8 beat started channels 8 to 15 on one bank frame and channels 0 to 7 on the next, a silent offset of 16.7 ns between channels. At 12 channels the split falls inside a beat.
+     - serious
+     - A bank frame is C samples from a channel 0 sample in cycle and lane order. An epoch starts with the first bank frame whose channel 0 sample arrives in or after the edge cycle, in both streams.
+     - run ``phases``: the first edge in every cycle position of a bank frame and in a gap, frames compared with the model
+   * - R2
+     - A missing pulse left the header's seconds one behind the level counters for good. A pulse displaced by whole epochs passed a boundary check and stamped every later frame off by that many epochs.
+     - serious
+     - The second is counted from the epochs (75,000 a second). An edge is on time only if it selects the wrap epoch. Any other edge resyncs, and a wrap with no edge sets the missing flag in ``STATUS`` and in the header.
+     - runs ``pps_missing`` and ``pps_displaced``: a missing pulse, pulses displaced by whole epochs and by a few cycles, an extra pulse, with ``COUNT_SECOND`` and the headers compared
+   * - R3
+     - The north band of about 383,000 um2 was to hold about 20,700 cells, 87% or more of its area against 52% overall.
+     - serious
+     - The level counters and their snapshots move to the end regions beside their streams, and the corner-turn words are split between the band and the ends. The band is sized from its own cell area.
+     - trial placement with the density by region, recorded in ``runs/``
+   * - R4
+     - ``rst_n`` falling just after the APB side's first acknowledge stage had taken the acknowledge cleared the read-data hold, yet the transfer completed with ``apb_pslverr`` low and ``apb_prdata`` = 0.
+     - serious
+     - The address, write data, direction and read data holds have no reset. An access in flight when either reset asserts may complete with its held value or end with ``apb_pslverr``. A new access while the core is in reset ends with ``apb_pslverr``.
+     - run ``reset_bridge``: each reset in each cycle of a read and a write through the bridge, the outcome checked against those allowed, and the next access checked
+   * - R5
+     - 5,800 scan flops at 63.5 um2 take 368,000 um2, which left 5.2 um2 for each of the other cells in the plan's area.
+     - minor
+     - The cell area is about 610,000 um2 and the outline is derived from the first synthesis.
+     - first synthesis area and outline derivation in the specification and ``runs/``
+   * - R6
+     - At the slow corner the macros' A_ADDR hold is 0.94 to 1.02 ns at real clock slews (1.38 ns at the table's end) and A_MEN setup reaches 0.96 ns at a slow data slew, above the plan's figures.
+     - minor
+     - Setup and hold are read from the tables at the real slews, and the inner channel is sized for about 700 delay cells.
+     - placed and clock-tree timing of the macro pins at the slow and fast corners, with the delay cell count, in ``runs/``
+   * - R7
+     - The capture registers were listed both as ungated and under the clock gates. A gate would add uncommon clock path to the tightest path of the block.
+     - minor
+     - The capture registers are ungated, with a valid marker beside the data, and share one clock branch with A_CLK.
+     - timing of the A_DOUT to capture path at the slow corner, in ``runs/``
+   * - R8
+     - ``ENABLE`` written 20 us into a high pulse started epoch 0 up to 2,400 cycles late, stamped as aligned, and the next pulse forced a resync.
+     - minor
+     - A 1PPS is a rising edge, and the edge register runs before ``ENABLE``.
+     - run ``apb``: ``ENABLE`` written while ``tim_pps`` is high
+   * - R9
+     - Eight threshold writes take about 144 cycles, so about one update in eleven meets an epoch start, and that frame used new thresholds on some channels and old ones on others.
+     - minor
+     - A commit bit copies all shadows at the next epoch start. A status bit shows a pending copy, and the header counts the sets applied.
+     - run ``phases``: an update whose writes straddle an epoch start
+   * - R10
+     - The farthest sinks are about 2,400 um from the north-centre clock pin, about 2.5 ns of insertion at the slow corner with a stock tree against the 2.7 ns limit.
+     - minor
+     - The tree gets its own trunk along the long axis with strong buffers and wide spacing.
+     - insertion delay and skew script on the clock-tree and routed databases
+   * - S1
+     - A beat whose phases differ between the streams, with its samples simply dropped, took one sample from channels 0 to 7 only. If epochs counted channel 0 samples, channels 8 to 15 delivered 801 samples and later epochs started one bank frame late. If epochs counted frames, channels 0 to 7 never completed their 50th word and the buffer swap never came.
+     - serious
+     - A faulted beat keeps its place at the expected phase. Its samples are stored as code 00 and not counted, every count advances as for a good beat, and the frame's header carries a bad-beat flag. A one-sided valid and an unexpected phase are handled alike.
+     - run ``beat_faults``: a phase mismatch, a one-sided valid and an unexpected phase in mid-epoch, frames compared with the model
+   * - S2
+     - With seconds stepped only at a wrap, an edge one bank frame before the wrap restarted epoch 0 with the old seconds count S, and every later frame was one second behind. With seconds stepped at every resync, an edge one bank frame late gave S + 2.
+     - serious
+     - A resync sets the epoch number to 0 and steps the seconds count only if the abandoned epoch number was 37,500 or more. Both cases give S + 1.
+     - run ``pps_displaced``: edges one bank frame early and one late
+   * - S3
+     - An edge one cycle after a wrap abandons "the epoch in progress". At the input that is epoch 0, but the fill side is still writing epoch 74,999 for about 18 cycles. Abandoning the fill side's buffer lost a complete epoch, and clearing the corner turn left that buffer FILLING for good.
+     - serious
+     - Each kept epoch has a tag that travels with its samples and words. A resync frees only the abandoned epoch's buffer, a word is written only while its buffer is FILLING with its tag, and the previous epoch's last writes complete.
+     - run ``pps_displaced``: an edge one cycle after a wrap, with epoch 74,999 sent and only the new epoch 0 discarded
+   * - S4
+     - At 12 channels an epoch can start at lane 4, so one beat carries the last samples of epoch n for channels 8 to 11 and the first of epoch n + 1 for channels 0 to 3. Copying all thresholds, or taking all count snapshots, at one instant put samples under the wrong set or in the wrong second.
+     - serious
+     - Each beat carries the frame split and an epoch mark for each side of it. Each channel switches its threshold and takes its count snapshot at its own first sample of the new epoch, from one committed set.
+     - rule in the specification ("Channel epochs"); the main testbench runs at 16 channels, where the split is always at lane 0, so the 12-channel case is listed in the test plan as needing a 12-channel build

@@ -1,0 +1,785 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import random
+import sys
+import time
+import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import goulburn_fmt_model as model  # noqa: E402
+from goulburn_fmt_model import (  # noqa: E402
+    ADDR_CTRL, ADDR_STATUS, ADDR_STATION, ADDR_USER, ADDR_SEC_LOAD, ADDR_EPOCH_LOAD, ADDR_SECONDS,
+    ADDR_EPOCH, ADDR_SEQUENCE, ADDR_EVENTS0, ADDR_EVENTS1, ADDR_COUNT_SECOND, ADDR_ID, ADDR_THRESH_A,
+    ADDR_THRESH_B, ADDR_COUNT_A, ADDR_COUNT_B, CTRL_ENABLE, CTRL_COMMIT, CTRL_TIME_LOAD, FRAMES_PER_EPOCH,
+    Operation, Pins,
+)
+
+APB_SPACING = 34        # keeps the bench's APB queue from backing up
+PULSE_LENGTH = 40
+START_OPS = 60          # first access after the resets at cycle 0
+TAIL = 1000
+MASK = 0xFFFFFFFF
+RUNS = ['sustained', 'phases', 'pps_missing', 'pps_displaced', 'beat_faults', 'drop', 'reset_core', 'reset_apb',
+        'reset_bridge', 'apb']
+
+
+def thresh_addr(stream, channel):
+    return (ADDR_THRESH_A if stream == 0 else ADDR_THRESH_B) + 4 * channel
+
+
+def count_addr(stream, channel):
+    return (ADDR_COUNT_A if stream == 0 else ADDR_COUNT_B) + 4 * channel
+
+
+class Case:
+    def __init__(self, name, channels):
+        self.name = name
+        self.channels = channels
+        self.rng = random.Random(zlib.crc32(f'{name}/{channels}'.encode()))
+        self.columns = [[] for _ in range(8)]
+        self.ops = []
+        self.notes = []
+        self.beats = []
+        self.frames = []
+        self.bank_cycle = None
+        self.bank_slot = 0
+        self.bank_phase = 0
+        self.apb_cursor = 0
+        self.phase_cycle = []
+        phase = 0
+        while phase not in self.phase_cycle:
+            self.phase_cycle.append(phase)
+            phase = (phase + 8) % channels
+        self.op('RST_CORE', at=0, length=40, comment='both resets from cycle 0')
+        self.op('RST_APB', at=0, length=10)
+        self.apb_cursor = START_OPS
+
+    # PINS
+
+    def extend(self, length):
+        columns = self.columns
+        while len(columns[0]) < length:
+            for column, value in zip(columns, (0, 0, 0, 0, 0, 0, 0, 1)):
+                column.append(value)
+
+    def idle(self, cycle, garbage=True):
+        self.extend(cycle + 1)
+        columns = self.columns
+        rng = self.rng
+        columns[0][cycle] = columns[3][cycle] = 0
+        if garbage:
+            columns[1][cycle] = rng.randrange(16)
+            columns[2][cycle] = rng.getrandbits(64)
+            columns[4][cycle] = rng.randrange(16)
+            columns[5][cycle] = rng.getrandbits(64)
+
+    def start_bank(self, cycle):
+        self.bank_cycle = cycle
+
+    def send(self, until, pause=()):
+        channels = self.channels
+        rng = self.rng
+        columns = self.columns
+        for cycle in range(self.bank_cycle, until):
+            self.extend(cycle + 1)
+            if cycle in pause:
+                self.idle(cycle)
+                continue
+            slot = self.bank_slot
+            self.bank_slot += 1
+            if (slot + 1) * channels // 16 == slot * channels // 16:
+                self.idle(cycle)
+                continue
+            phase = self.bank_phase
+            columns[0][cycle] = columns[3][cycle] = 1
+            columns[1][cycle] = columns[4][cycle] = phase
+            columns[2][cycle] = rng.getrandbits(64)
+            columns[5][cycle] = rng.getrandbits(64)
+            self.beats.append((cycle, phase))
+            if (channels - phase) % channels < 8:
+                self.frames.append(cycle)
+            self.bank_phase = (phase + 8) % channels
+        self.bank_cycle = max(self.bank_cycle, until)
+
+    def send_to_phase(self, cycle, phase):
+        self.send(cycle)
+        while True:
+            self.send(self.bank_cycle + 1)
+            if self.beats and self.beats[-1] == (self.bank_cycle - 1, phase):
+                return self.bank_cycle - 1
+
+    def send_frames(self, count):
+        while len(self.frames) < count:
+            self.send(self.bank_cycle + 64)
+
+    def stop_bank(self, cycle):
+        # A bank frame that starts inside a beat ends the previous epoch in that beat.
+        for beat_cycle, phase in self.beats:
+            if beat_cycle == cycle and (self.channels - phase) % self.channels not in (0, 8):
+                cycle += 1
+        for index in range(cycle, len(self.columns[0])):
+            self.idle(index, garbage=False)
+        self.beats = [beat for beat in self.beats if beat[0] < cycle]
+        self.frames = [frame for frame in self.frames if frame < cycle]
+        self.bank_cycle = None
+
+    def set_beat(self, cycle, valid_a=None, phase_a=None, valid_b=None, phase_b=None):
+        columns = self.columns
+        if valid_a is not None:
+            columns[0][cycle] = valid_a
+        if phase_a is not None:
+            columns[1][cycle] = phase_a
+        if valid_b is not None:
+            columns[3][cycle] = valid_b
+        if phase_b is not None:
+            columns[4][cycle] = phase_b
+
+    def pulse(self, cycle, length=PULSE_LENGTH, note=''):
+        self.notes.append((cycle, f'{cycle}: tim_pps rises' + (f', {note}' if note else '')))
+        self.extend(cycle + length + 1)
+        if self.columns[6][cycle - 1]:
+            raise ValueError(f'{self.name}: pulse at {cycle} overlaps the previous one')
+        for index in range(cycle, cycle + length):
+            self.columns[6][index] = 1
+
+    def set_ready(self, start, stop, fraction=1.0):
+        self.extend(stop)
+        for cycle in range(start, stop):
+            self.columns[7][cycle] = 1 if fraction >= 1.0 else int(self.rng.random() < fraction)
+
+    # BANK FRAMES
+
+    def frame_at(self, cycle):
+        index = bisect.bisect_left(self.frames, cycle)
+        if index >= len(self.frames):
+            raise ValueError(f'{self.name}: no bank frame at or after {cycle}')
+        return index
+
+    def beat_with_phase(self, cycle, phase):
+        for beat_cycle, beat_phase in self.beats:
+            if beat_cycle >= cycle and beat_phase == phase:
+                return beat_cycle
+        raise ValueError(f'{self.name}: no phase {phase} beat after {cycle}')
+
+    def on_time(self, cycle):
+        return self.frames[self.frame_at(cycle) - 1] + 1
+
+    def epoch_frame(self, first, epochs, frames=0):
+        return self.frames[first + epochs * FRAMES_PER_EPOCH + frames]
+
+    # OPERATIONS
+
+    def op(self, kind, addr=0, data=0, at=None, length=0, mask=MASK, tolerant=False, comment='', exact=False):
+        if kind in model.RESET_KINDS:
+            cycle = at
+        else:
+            cycle = self.apb_cursor if at is None else max(at, self.apb_cursor)
+            if exact and cycle != at:
+                raise ValueError(f'{self.name}: {kind} wanted at {at} but the APB queue is busy until {cycle}')
+            self.apb_cursor = cycle + APB_SPACING
+        self.ops.append(Operation(cycle, kind, addr, data & MASK, 0, mask, length, tolerant, comment))
+        return cycle
+
+    def write(self, addr, data, **options):
+        return self.op('WRITE', addr, data, **options)
+
+    def read(self, addr, **options):
+        return self.op('READ', addr, **options)
+
+    def thresholds(self, values, **options):
+        first = None
+        for (stream, channel), value in values.items():
+            cycle = self.write(thresh_addr(stream, channel), value, **options)
+            first = cycle if first is None else first
+            options.pop('comment', None)
+            options.pop('at', None)
+        return first
+
+    def random_thresholds(self, count=None):
+        channels = self.channels
+        keys = [(stream, channel) for stream in (0, 1) for channel in range(channels)]
+        if count is not None:
+            keys = self.rng.sample(keys, count)
+        special = [0, 1, 127, 128, 129, 255]
+        values = {}
+        for key in keys:
+            values[key] = self.rng.choice(special) if self.rng.random() < 0.15 else self.rng.randrange(4, 110)
+        return values
+
+    def read_counts(self, channels=None, **options):
+        channels = range(self.channels) if channels is None else channels
+        for stream in (0, 1):
+            for channel in channels:
+                self.read(count_addr(stream, channel), **options)
+                options.pop('comment', None)
+                options.pop('at', None)
+
+    # OUTPUT
+
+    def pins(self, length):
+        self.extend(length)
+        return Pins(*[column[:length] for column in self.columns])
+
+
+def finish(case, length, folder):
+    pins = case.pins(length)
+    result = model.GoulburnFmtModel(case.channels).run(pins, case.ops)
+    folder = Path(folder) / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    model.write_pins(folder / 'pins.txt', pins)
+    model.write_ops(folder / 'ops.txt', result.ops, case.notes)
+    model.write_frames(folder / 'frames.txt', result.frames)
+    return result, pins
+
+
+# RUNS
+
+def run_sustained(case):
+    rng = case.rng
+    seconds = rng.getrandbits(32)
+    case.start_bank(16)
+    case.send(400)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='station, user and the time, then enable')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    case.pulse(300, note='first edge')
+    case.send(300 + 6 * 1600 + 400)
+    first = case.frame_at(300)
+    start = [case.epoch_frame(first, epoch) for epoch in range(6)]
+    case.thresholds(case.random_thresholds(), at=start[0] + 40, comment='first threshold set, taken by epoch 1')
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[1] - 400)
+    case.pulse(case.on_time(start[2]), note='on time for the wrap')
+    case.thresholds(case.random_thresholds(), at=start[2] + 40, comment='second threshold set, taken by epoch 3')
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[3] - 400)
+    case.stop_bank(start[5])
+    case.read(ADDR_SEQUENCE, at=start[4] + 200, comment='state after the last epoch start')
+    case.read(ADDR_EPOCH)
+    case.read(ADDR_SECONDS)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_EVENTS0)
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_COUNT_SECOND)
+    case.read_counts(channels=[0, case.channels - 1])
+    length = start[5] + 1700
+    length -= length % 5
+    ready = [1] * (length * 3 // 5) + [0] * (length * 2 // 5)
+    rng.shuffle(ready)
+    case.extend(length)
+    case.columns[7][:length] = ready
+    return length
+
+
+def run_phases(case):
+    rng = case.rng
+    case.start_bank(16)
+    case.send(2000)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='first threshold set, committed by the first start')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, rng.getrandbits(32))
+    case.thresholds(case.random_thresholds())
+    enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT | CTRL_TIME_LOAD)
+    positions = [('beat', phase, 0) for phase in case.phase_cycle]
+    positions += [('gap', phase, 1) for phase in case.phase_cycle]
+    positions.append(('gap', case.phase_cycle[0], 3))
+    order = [positions[0]]
+    rest = positions[1:]
+    order += rest[1::2] + rest[0::2] if len(rest) > 2 else rest
+    cycle = enable + 100
+    count_reads_done = False
+    last = len(order) - 1
+    for stage, (where, phase, gap) in enumerate(order):
+        method = 'first' if stage == 0 else ('resync' if stage % 2 else 'enable')
+        if method == 'enable':
+            case.write(ADDR_CTRL, 0, at=cycle - 340, comment=f'stage {stage}: restart by ENABLE')
+            if stage == last:
+                case.write(ADDR_SEC_LOAD, rng.getrandbits(32), at=cycle - 300)
+                case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD, at=cycle - 200)
+            else:
+                case.write(ADDR_CTRL, CTRL_ENABLE, at=cycle - 200)
+        edge = case.send_to_phase(cycle, phase)
+        if where == 'gap':
+            case.send(edge + 1 + gap, pause=set(range(edge + 1, edge + 1 + gap)))
+            edge += 1 + gap // 2
+        where = f'in a {gap}-cycle gap after' if where == 'gap' else 'on'
+        case.pulse(edge, note=f'stage {stage}, {method} edge {where} a phase {phase} beat')
+        case.send(edge + 8)
+        first = case.frame_at(edge)
+        begin = case.frames[first]
+        if method == 'resync' and not count_reads_done:
+            case.read(ADDR_COUNT_SECOND, at=begin + 40, comment=f'stage {stage}: counts of the second ended here')
+            case.read_counts()
+            case.read(ADDR_COUNT_SECOND)
+            case.read(ADDR_STATUS)
+            case.read(ADDR_EVENTS0)
+            count_reads_done = True
+        if stage < last:
+            case.send_frames(first + FRAMES_PER_EPOCH + 1)
+            cycle = case.epoch_frame(first, 1) + (200 if (stage + 1) % 2 else 420)
+            continue
+        case.send_frames(first + 3 * FRAMES_PER_EPOCH + 1)
+        second = case.epoch_frame(first, 1)
+        case.thresholds(case.random_thresholds(), at=second - 16 * APB_SPACING,
+                        comment='second set, written across an epoch start')
+        case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT)
+        case.read(ADDR_SEQUENCE, at=case.epoch_frame(first, 2) + 100)
+        case.read(ADDR_CTRL)
+        case.read(ADDR_EVENTS0)
+        end = case.epoch_frame(first, 3)
+        case.stop_bank(end)
+        return end + TAIL
+
+
+def run_pps_missing(case):
+    rng = case.rng
+    seconds = rng.getrandbits(32)
+    case.start_bank(16)
+    case.send(800)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='time 74998 loaded, thresholds committed at the start')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.thresholds(case.random_thresholds(8))
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge, then none at the wrap two epochs later')
+    case.send(edge + 5 * 1600 + 100)
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(6)]
+    case.read(ADDR_STATUS, at=start[2] + 40, comment='no 1PPS at the wrap: MISSING, counts of second S')
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_SECONDS)
+    case.read(ADDR_EPOCH)
+    case.read(ADDR_COUNT_SECOND)
+    case.read_counts(channels=[0, 1, case.channels - 1])
+    case.write(ADDR_STATUS, 0x1)
+    case.read(ADDR_STATUS)
+    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, comment='next start takes 74999 of second S+1')
+    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    case.pulse(case.on_time(start[4]), note='on time for the second wrap')
+    case.read(ADDR_STATUS, at=start[4] + 40, comment='on-time edge at the second wrap, counts go on')
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_SECONDS)
+    case.read(ADDR_COUNT_SECOND)
+    case.read_counts(channels=[0, 1, case.channels - 1])
+    case.read(ADDR_COUNT_SECOND)
+    case.stop_bank(start[5])
+    return start[5] + TAIL
+
+
+def run_pps_displaced(case):
+    rng = case.rng
+    seconds = rng.getrandbits(32)
+    case.start_bank(16)
+    case.send(800)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='first start takes epoch 74999 of second S')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 3 * 1600)
+    first = case.frame_at(edge)
+
+    def load(second, number, begin, comment):
+        case.write(ADDR_SEC_LOAD, second & MASK, at=begin + 300, comment=comment)
+        case.write(ADDR_EPOCH_LOAD, number)
+        case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+
+    def check(begin, comment):
+        case.read(ADDR_SECONDS, at=begin + 60, comment=comment)
+        case.read(ADDR_EPOCH)
+        case.read(ADDR_STATUS)
+        case.read(ADDR_EVENTS0)
+        case.read(ADDR_EVENTS1)
+        case.write(ADDR_STATUS, 0xF)
+
+    # one bank frame early: epoch 74999 abandoned, the new second is S+1
+    wrap = first + FRAMES_PER_EPOCH
+    case.pulse(case.frames[wrap - 1], note='one bank frame before the wrap')
+    first = wrap - 1
+    check(case.frames[first], 'edge one bank frame before the wrap')
+    load(seconds + 1, 74999, case.frames[first] + 200, 'next start takes 74999 of S+1')
+    case.send(case.frames[first] + 4 * 1600)
+
+    # one bank frame late: the wrap counts a missing second, epoch 0 is abandoned
+    wrap = first + 2 * FRAMES_PER_EPOCH
+    case.pulse(case.frames[wrap + 1], note='one bank frame after the wrap')
+    first = wrap + 1
+    check(case.frames[first], 'edge one bank frame after the wrap')
+    load(seconds + 2, 74999, case.frames[first] + 200, 'next start takes 74999 of S+2')
+    case.send(case.frames[first] + 4 * 1600)
+
+    # one cycle after the wrap: epoch 74999 is sent, only epoch 0 is discarded
+    wrap = first + 2 * FRAMES_PER_EPOCH
+    case.pulse(case.frames[wrap] + 1, note='one cycle after the wrap')
+    first = case.frame_at(case.frames[wrap] + 1)
+    check(case.frames[first], 'edge one cycle after the wrap')
+    load(seconds + 3, 74998, case.frames[first] + 200, 'next start takes 74998 of S+3')
+    case.send(case.frames[first] + 4 * 1600)
+
+    # whole epoch early: the edge falls on the start of epoch 74999
+    boundary = first + 2 * FRAMES_PER_EPOCH
+    case.pulse(case.frames[boundary], note='one epoch before the wrap')
+    first = boundary
+    check(case.frames[first], 'edge one epoch before the wrap')
+    load(seconds + 4, 74999, case.frames[first] + 200, 'next start takes 74999 of S+4')
+    case.send(case.frames[first] + 4 * 1600)
+
+    # a few cycles early: epoch 74999 abandoned
+    wrap = first + 2 * FRAMES_PER_EPOCH
+    case.pulse(case.frames[wrap] - 7, note='seven cycles before the wrap')
+    first = case.frame_at(case.frames[wrap] - 7)
+    check(case.frames[first], 'edge seven cycles before the wrap')
+
+    # extra pulse inside the second
+    extra = first + 300
+    case.pulse(case.frames[extra] - 1, note='extra pulse inside the second')
+    first = extra
+    check(case.frames[first], 'extra pulse in the middle of the second')
+    case.send(case.frames[first] + 2 * 1600)
+    end = case.epoch_frame(first, 1)
+    case.stop_bank(end)
+    return end + TAIL
+
+
+def run_beat_faults(case):
+    rng = case.rng
+    channels = case.channels
+    case.start_bank(16)
+    case.send(900)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='beats bad in form while ENABLE lands: no lock, no count')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, rng.getrandbits(32))
+    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.thresholds(case.random_thresholds(8))
+    enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
+    for cycle, phase in case.beats:
+        if enable - 40 <= cycle < enable + 60:
+            case.set_beat(cycle, phase_b=(phase + 4) % channels)
+    lock_beat = case.beat_with_phase(enable + 60, case.phase_cycle[1])
+    case.set_beat(lock_beat + 40, valid_b=0)
+    edge = enable + 200
+    case.read(ADDR_EVENTS1, at=edge - 60, comment='one fault after the lock, before the first edge')
+    case.pulse(edge, note='first edge')
+    case.send(edge + 8)
+    first = case.frame_at(edge)
+    case.send_frames(first + FRAMES_PER_EPOCH + 400)
+    start = [case.epoch_frame(first, 0), case.epoch_frame(first, 1)]
+
+    # epoch 74998: phase mismatch, one-sided valid on either stream
+    mismatch = case.frames[first + 100]
+    case.set_beat(mismatch, phase_b=8 % channels)
+    one_sided = case.beat_with_phase(case.frames[first + 200], case.phase_cycle[1])
+    case.set_beat(one_sided, valid_b=0)
+    only_b = case.beat_with_phase(case.frames[first + 260], case.phase_cycle[0])
+    case.set_beat(only_b, valid_a=0)
+
+    # epoch 74999: fault in its start beat, unexpected phase, phase beyond the map
+    case.set_beat(start[1], phase_a=case.phase_cycle[1], phase_b=case.phase_cycle[1])
+    unexpected = case.frames[first + FRAMES_PER_EPOCH + 300]
+    case.set_beat(unexpected, phase_a=4, phase_b=4)
+    if channels < 16:
+        high = case.frames[first + FRAMES_PER_EPOCH + 350]
+        case.set_beat(high, phase_a=channels + 1, phase_b=channels + 1)
+    case.read(ADDR_STATUS, at=start[1] + 700, comment='faults so far')
+    case.read(ADDR_EVENTS1)
+    case.write(ADDR_STATUS, 0x8)
+    case.read(ADDR_STATUS)
+
+    # gaps of several lengths in epoch 74999 and in the next, which is clean
+    pause = set()
+    position = start[1] + 900
+    for length in (1, 2, 5, 17, 3, 1, 8):
+        pause.update(range(position, position + length))
+        position += length + 37
+    position = start[1] + 1600 + 300
+    for length in (2, 9, 1, 30):
+        pause.update(range(position, position + length))
+        position += length + 101
+    case.send(position + 10, pause=pause)
+    case.send_frames(first + 3 * FRAMES_PER_EPOCH + 1)
+    start = [case.epoch_frame(first, epoch) for epoch in range(4)]
+    case.pulse(case.on_time(start[2]), note='on time for the wrap')
+    case.read(ADDR_COUNT_SECOND, at=start[2] + 40, comment='faulted samples are not counted')
+    case.read_counts()
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_STATUS)
+    case.stop_bank(start[3])
+    return start[3] + TAIL
+
+
+def run_drop(case):
+    rng = case.rng
+    case.start_bank(16)
+    case.send(600)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='ready held low until epochs are dropped')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.thresholds(case.random_thresholds(4))
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 7 * 1600)
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(7)]
+    release = start[3] + 100
+    case.set_ready(0, release, 0.0)
+    case.set_ready(release, start[6] + 1600, 0.7)
+    case.read(ADDR_STATUS, at=start[3] + 200, comment='two epochs dropped')
+    case.read(ADDR_EVENTS0)
+    case.read(ADDR_SEQUENCE)
+    case.write(ADDR_STATUS, 0x4)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_SEQUENCE, at=start[5] + 100)
+    case.read(ADDR_EVENTS0)
+    case.stop_bank(start[6])
+    return start[6] + 1500
+
+
+def run_reset_core(case):
+    rng = case.rng
+    case.start_bank(16)
+    case.send(900)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='traffic before the first core reset')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.thresholds(case.random_thresholds(8))
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 9 * 1600)
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(4)]
+    reset = start[2] + 400
+    case.op('RST_CORE', at=reset, length=32, comment='minimum core reset while frame 1 is on the stream')
+    case.apb_cursor = reset + 32
+    case.op('READ_OK', ADDR_ID, at=reset + 32, exact=True, comment='access in the first cycle after the reset')
+    case.read(ADDR_CTRL)
+    case.read(thresh_addr(0, 0))
+    case.read(ADDR_SEQUENCE)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_STATION)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='enable again')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.thresholds(case.random_thresholds(4))
+    enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT)
+    edge = enable + 100
+    case.pulse(edge, note='first edge')
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(4)]
+    reset = start[2] + 1000
+    case.op('RST_CORE', at=reset, length=150, comment='long core reset with accesses inside it')
+    case.apb_cursor = reset + 40
+    case.op('READ_ERR', ADDR_STATION, at=reset + 40, exact=True)
+    case.op('WRITE_ERR', ADDR_USER, rng.getrandbits(32), at=reset + 80, exact=True)
+    case.read(ADDR_USER, at=reset + 150 + 40, comment='registers cleared')
+    case.read(ADDR_SEQUENCE)
+    case.stop_bank(reset + 600)
+    return reset + 700
+
+
+def run_reset_apb(case):
+    rng = case.rng
+    case.start_bank(16)
+    case.send(900)
+    station = rng.getrandbits(32)
+    user = rng.getrandbits(32)
+    case.write(ADDR_STATION, station, comment='traffic that an APB reset must not touch')
+    case.write(ADDR_USER, user)
+    case.thresholds(case.random_thresholds(6))
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 4 * 1600)
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(4)]
+    case.set_ready(0, start[3] + 2000, 0.8)
+    reset = start[1] + 300
+    case.read(ADDR_STATION, at=reset - 80, comment='minimum APB reset in the middle of frame 0')
+    case.op('RST_APB', at=reset, length=8)
+    case.apb_cursor = reset + 22
+    case.read(ADDR_STATION, at=reset + 22, exact=True, comment='access in the first apb_pclk cycle after it')
+    case.read(ADDR_USER)
+    case.read(ADDR_CTRL)
+    case.read(ADDR_SEQUENCE)
+    case.read(thresh_addr(1, 3))
+    reset = start[2] + 700
+    case.op('RST_APB', at=reset, length=20, comment='longer APB reset during epoch 2')
+    case.apb_cursor = reset + 52
+    case.read(ADDR_EVENTS0, at=reset + 52, exact=True)
+    case.write(thresh_addr(0, 5), 0x33)
+    case.read(thresh_addr(0, 5))
+    case.read(ADDR_STATUS)
+    case.stop_bank(start[3])
+    return start[3] + 1500
+
+
+def run_reset_bridge(case):
+    rng = case.rng
+    case.start_bank(16)
+    case.send(900)
+    user = rng.getrandbits(32)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='random start state with traffic')
+    case.write(ADDR_USER, user)
+    case.write(ADDR_SEC_LOAD, rng.getrandbits(32))
+    case.write(ADDR_EPOCH_LOAD, rng.randrange(75000))
+    case.thresholds(case.random_thresholds(6))
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 12 * 1600)
+    case.set_ready(0, edge + 12 * 1600, 0.8)
+    cycle = case.frame_at(edge)
+    cycle = case.frames[cycle] + 120
+    core_reset_seen = False
+    for kind in ('apb', 'core', 'both'):
+        for access in ('read', 'write'):
+            for delay in range(24):
+                note = f'{kind} reset {delay} cycles into a {access}'
+                if access == 'read':
+                    case.op('READ_OK', ADDR_ID, at=cycle, exact=True, comment=note)
+                else:
+                    data = user if kind == 'apb' else rng.getrandbits(32) | 1
+                    case.op('WRITE_ANY', ADDR_USER, data, at=cycle, exact=True, comment=note)
+                if kind in ('core', 'both'):
+                    case.op('RST_CORE', at=cycle + delay, length=32)
+                    core_reset_seen = True
+                if kind in ('apb', 'both'):
+                    case.op('RST_APB', at=cycle + delay, length=8)
+                check = cycle + delay + 50
+                case.apb_cursor = check
+                case.read(ADDR_USER, at=check, exact=True)
+                if core_reset_seen:
+                    user = 0
+                cycle = check + 44
+    case.read(ADDR_ID, at=cycle)
+    case.read(ADDR_CTRL)
+    case.stop_bank(cycle + 200)
+    return cycle + 300
+
+
+def run_apb(case):
+    rng = case.rng
+    channels = case.channels
+    seconds = rng.getrandbits(32)
+    case.start_bank(16)
+    case.send(1200)
+    case.pulse(200, length=500, note='high until 699, ENABLE is written inside the pulse')
+    case.write(ADDR_STATION, rng.getrandbits(32), at=START_OPS, comment='ENABLE written while tim_pps is high')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.thresholds(case.random_thresholds(4))
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT, at=400, exact=True)
+    case.read(ADDR_STATUS, at=560, comment='locked, not running, both requests pending')
+    case.read(ADDR_CTRL)
+    edge = 900
+    case.pulse(edge, note='first edge')
+    case.send(edge + 8 * 1600)
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(8)]
+
+    # map holes and read-only registers during epoch 74999
+    case.op('READ_ERR', 0x034, at=start[0] + 60, comment='unmapped addresses and channels beyond the map')
+    case.op('WRITE_ERR', 0x0FC, rng.getrandbits(32))
+    case.op('READ_ERR', ADDR_THRESH_A + 4 * channels)
+    case.op('WRITE_ERR', ADDR_THRESH_B + 4 * channels, 0x11)
+    case.op('READ_ERR', ADDR_COUNT_B + 4 * channels)
+    case.op('READ_ERR', 0x300)
+    case.op('READ_ERR', 0xFFC)
+    case.write(ADDR_ID, MASK, comment='writes to read-only registers are ignored')
+    case.read(ADDR_ID)
+    case.write(ADDR_SECONDS, rng.getrandbits(32))
+    case.read(ADDR_SECONDS)
+    case.write(ADDR_STATUS, 0xF00)
+    case.read(ADDR_STATUS)
+    case.write(count_addr(0, 0), MASK)
+    case.read(count_addr(0, 0))
+    case.write(ADDR_COUNT_SECOND, MASK)
+    case.read(ADDR_COUNT_SECOND)
+    case.pulse(case.on_time(start[1]), note='on time for the wrap')
+
+    # epoch 0 of S+1: a threshold written without COMMIT, the time for the next start
+    case.write(thresh_addr(0, 2), 200, at=start[1] + 400, comment='threshold without COMMIT, applied at epoch 3')
+    case.read(thresh_addr(0, 2))
+    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK)
+    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    case.read(ADDR_COUNT_SECOND)
+    case.pulse(case.on_time(start[3]), note='on time for the second wrap')
+
+    # second boundary at epoch 3: count read across it, COMMIT just before it
+    case.read(ADDR_COUNT_SECOND, at=start[3] - 140, exact=True, comment='count read across the second boundary')
+    case.read(count_addr(0, 1), at=start[3] - 100, exact=True)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[3] - 50, exact=True, comment='COMMIT near the start')
+    case.read(count_addr(0, 1), at=start[3] - 10, exact=True, tolerant=True)
+    case.read(ADDR_COUNT_SECOND, at=start[3] + 40)
+    case.read(count_addr(0, 1))
+    case.read(ADDR_CTRL)
+
+    # W1C while faults arrive every cycle
+    stretch = start[4] + 500
+    for cycle, phase in case.beats:
+        if stretch <= cycle < stretch + 150:
+            case.set_beat(cycle, phase_b=(phase + 4) % channels)
+    case.write(ADDR_STATUS, 0x8, at=stretch + 40, exact=True, comment='BAD_BEAT cleared while faults arrive')
+    case.read(ADDR_STATUS, at=stretch + 80, exact=True)
+    case.read(ADDR_STATUS, at=stretch + 200)
+    case.read(ADDR_EVENTS1)
+    case.write(ADDR_STATUS, 0x8)
+    case.read(ADDR_STATUS)
+    # epoch 1: COMMIT pending, a write of 0 to it, a new request just after the start that takes it
+    case.write(thresh_addr(1, 9 % channels), 3, at=start[4] + 200, comment='COMMIT requests around epoch 5')
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[5] - 400)
+    case.write(ADDR_CTRL, CTRL_ENABLE, at=start[5] - 300)
+    case.read(ADDR_CTRL)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[5] + 4, exact=True)
+    case.write(thresh_addr(1, 7), 90, at=start[5] + 60)
+    case.read(ADDR_CTRL)
+
+    case.read(ADDR_SEQUENCE, at=start[6] + 100)
+    case.read(ADDR_EPOCH)
+    case.read(ADDR_SECONDS)
+    case.read(ADDR_CTRL)
+    case.stop_bank(start[7])
+    return start[7] + TAIL
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Generate the Goulburn-FMT bench cases')
+    parser.add_argument('--channels', type=int, default=16)
+    parser.add_argument('--out', default=str(Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
+    parser.add_argument('--only', nargs='*', default=None)
+    parser.add_argument('--check', action='store_true', help='read the files back and check them with the model')
+    args = parser.parse_args()
+    failed = False
+    for name in args.only or RUNS:
+        begin = time.time()
+        case = Case(name, args.channels)
+        try:
+            length = globals()[f'run_{name}'](case)
+            result, pins = finish(case, length, args.out)
+        except model.ModelRefusal as refusal:
+            print(f'{name}: model refused: {refusal}')
+            failed = True
+            continue
+        folder = Path(args.out) / name
+        sizes = ' '.join(f'{file}={(folder / file).stat().st_size // 1024}k'
+                         for file in ('pins.txt', 'ops.txt', 'frames.txt'))
+        kinds = ''.join('M' if frame.kind == 'must' else 'm' for frame in result.frames)
+        print(f'{name}: {length} cycles, frames {kinds}, {sizes}, {time.time() - begin:.1f} s')
+        if args.check:
+            faults, _ = model.check_case(folder, args.channels)
+            for fault in faults:
+                print(f'{name}: {fault}')
+            failed |= bool(faults)
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

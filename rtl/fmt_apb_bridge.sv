@@ -1,0 +1,156 @@
+// APB3 slave that carries each access into the core domain by a four-phase handshake.
+module fmt_apb_bridge (
+  // APB side
+  input  logic        apb_pclk,
+  input  logic        apb_presetn,
+  input  logic        scan_mode,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] apb_paddr,                // byte address, bits 1 and 0 ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // Core side
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [9:0]  req_addr,
+  output logic [31:0] req_wdata,
+  input  logic [31:0] rsp_rdata,
+  input  logic        rsp_error
+);
+
+  // RESETS
+  logic apb_rst_n;
+  logic core_up;                                // apb_pclk domain
+  logic apb_up;                                 // clk domain
+
+  fmt_reset_sync u_apb_reset (
+    .clk(apb_pclk),
+    .rst_n_in(apb_presetn),
+    .scan_mode(scan_mode),
+    .rst_n_out(apb_rst_n)
+  );
+
+  // Each side's view of the other reset is a reset synchronizer, not a
+  // synchronized level. It drops at once when the other side enters reset, and
+  // a reset of this side alone leaves it set, so the first access after either
+  // reset ends is served normally.
+  fmt_sync u_core_seen (
+    .clk(apb_pclk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(core_up)
+  );
+
+  fmt_sync u_apb_seen (
+    .clk(clk),
+    .rst_n(apb_rst_n),
+    .d(1'b1),
+    .q(apb_up)
+  );
+
+  // HANDSHAKE SYNCHRONIZERS
+  logic request;                                // apb_pclk domain
+  logic acknowledge;                            // clk domain
+  logic request_seen;
+  logic acknowledge_seen;
+
+  fmt_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_seen)
+  );
+
+  fmt_sync u_acknowledge_sync (
+    .clk(apb_pclk),
+    .rst_n(apb_rst_n),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // APB SIDE
+  localparam logic [2:0] CORE_WAIT = 3'd4;
+
+  logic        start;
+  logic        done;
+  logic        waiting;
+  logic        refuse;
+  logic [2:0]  wait_count;
+  logic [9:0]  addr_hold;
+  logic [31:0] wdata_hold;
+  logic        write_hold;
+  logic [31:0] rdata_hold;
+  logic        error_hold;
+
+  // A new request waits until the previous acknowledge has been seen low.
+  assign start = apb_psel & ~apb_pready & ~request & ~acknowledge_seen & core_up;
+  assign done = request & acknowledge_seen;
+
+  // An access that finds the core domain in reset is refused only after
+  // CORE_WAIT access cycles. The view of the core reset lags its release by up
+  // to about 85 ns, and the wait lets an access that starts just after rst_n
+  // rises see the core come up and be served. A request in flight is
+  // abandoned at once.
+  assign waiting = apb_psel & apb_penable & ~apb_pready & ~request & ~core_up;
+  assign refuse = (request & ~acknowledge_seen & ~core_up) | (waiting & (wait_count == CORE_WAIT));
+
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      request <= 1'b0;
+      wait_count <= '0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      request <= start | (request & ~acknowledge_seen & core_up);
+      wait_count <= waiting ? wait_count + 3'd1 : 3'd0;
+      apb_pready <= done | refuse;
+      apb_pslverr <= (done & error_hold) | refuse;
+      apb_prdata <= rdata_hold & {32{done & ~write_hold & ~error_hold}};
+    end
+  end
+
+  // Holds
+  always_ff @(posedge apb_pclk) begin
+    if (start) begin
+      addr_hold <= apb_paddr[11:2];
+      wdata_hold <= apb_pwdata;
+      write_hold <= apb_pwrite;
+    end
+  end
+
+  // CORE SIDE
+  // The acknowledge follows the request one cycle late, so the access is the
+  // one cycle in which the request is seen and not yet acknowledged. No access
+  // starts while the APB side is seen in reset, because the holds may change
+  // then under a request that is still in the synchronizer.
+  assign req_valid = request_seen & apb_up & ~acknowledge;
+  assign req_write = write_hold;
+  assign req_addr = addr_hold;
+  assign req_wdata = wdata_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen & apb_up;
+    end
+  end
+
+  // Holds
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      rdata_hold <= rsp_rdata;
+      error_hold <= rsp_error;
+    end
+  end
+
+endmodule

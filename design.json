@@ -32,7 +32,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=sustained"]
+    "plusargs": ["+test=sustained", "+test=phases", "+test=pps_missing", "+test=pps_displaced",
+                 "+test=beat_faults", "+test=drop", "+test=reset_core", "+test=reset_apb",
+                 "+test=reset_bridge", "+test=apb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/goulburn_fmt_model.py",

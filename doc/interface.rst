@@ -248,7 +248,7 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
      - 8 ``apb_pclk`` cycles
      - the APB half of the bridge
 
-While ``rst_n`` is asserted, ``fs_tvalid`` is low and filter-bank beats are ignored. A frame cut by the reset ends without ``fs_tlast``, and the next frame after the reset starts with its header. Every register returns to its reset value, so the block must be enabled again. An APB access that starts while the core domain is in reset ends with ``apb_pslverr`` and has no effect.
+While ``rst_n`` is asserted, ``fs_tvalid`` is low and filter-bank beats are ignored. A frame cut by the reset ends without ``fs_tlast``, and the next frame after the reset starts with its header. Every register returns to its reset value, so the block must be enabled again. An APB access that starts while the core domain is in reset ends with ``apb_pslverr`` and has no effect. One that starts in the last four ``apb_pclk`` cycles of a core reset may instead be served normally.
 
 While ``apb_presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and no transfer is accepted. The core domain carries on, and its registers keep their values.
 

@@ -140,7 +140,8 @@ Thresholds and requantization
 
 Each sample x is cut to a 2-bit code: bit 1 is the sign (1 for x < 0), bit 0 is 1 when the absolute value of x is at or above the channel's threshold (0 to 255). A threshold of 0 makes every sample high, and one above 128 makes every sample low.
 
-- Software writes the shadow thresholds and then sets ``COMMIT``. The next epoch start takes the request. It clears ``COMMIT``, steps the count of sets applied, and marks its start beat. When that beat reaches the requantizer, the shadow set is copied to the committed set. Each channel then loads its active threshold from the committed set at its own first sample of the epoch (from the shadow set directly in the start beat itself).
+- Software writes the shadow thresholds and then sets ``COMMIT``. The next epoch start takes the request. It clears ``COMMIT``, steps the count of sets applied, and marks its start beat. When that beat reaches the requantizer, the shadow set is copied to the committed set.
+- The samples in the start beat from the split on use the shadow set directly, and every later sample uses the committed set. Every sample after the start beat belongs to the new epoch, because the new bank frame begins at the split, so each channel switches at its own first sample of the epoch and one committed copy serves all channels. The samples below the split still use the old committed set.
 - One frame therefore uses one threshold set, however many writes an update takes and wherever the epoch starts inside a beat.
 - The header carries the count of sets applied, modulo 256, as of its epoch.
 
@@ -216,7 +217,7 @@ The read issue loop is one cycle by architecture. A credit count holds the free 
 - Every macro's A_DOUT is captured in every cycle by an ungated register with no logic before it. The beat register selects the two captured words of the pair, or the header words, and marks the last beat.
 - The FIFO has eight entries. The round trip of about six cycles is shorter than the FIFO, so a beat can leave in every cycle while ``fs_tready`` is high.
 - The output register slice has a main and a skid register. ``fs_tready`` enables only these two registers, and the FIFO sees the slice's registered ready.
-- The draining buffer becomes FREE when its last beat is issued.
+- The draining buffer becomes FREE two cycles after its last beat is issued (``drain_done`` is registered).
 
 At 16 channels a frame is 804 beats every 1,600 cycles. With ``fs_tready`` high on 60% of cycles the drain takes about 1,340 cycles on average, ahead of the next epoch.
 
@@ -230,9 +231,9 @@ The register file ``fmt_regs`` is in the core domain. ``fmt_apb_bridge`` is an A
 3. The APB side sees the acknowledge through ``fmt_sync``, raises ``apb_pready`` with the held read data and error, and lowers the request.
 4. The core side sees the request fall and lowers the acknowledge. The APB side starts no new request until it has seen the acknowledge low.
 
-The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's reset through a synchronizer. The APB side answers an access with ``apb_pslverr`` at once while it sees the core domain in reset, and abandons a request in flight with ``apb_pslverr`` when the core reset appears. The core side drops its acknowledge while it sees the APB domain in reset.
+The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's reset through a synchronizer. An access that finds the core domain in reset waits four cycles and then ends with ``apb_pslverr``, because the APB side's view of the core reset lags its release by up to about 85 ns, and an access in the first cycle after the release must be served. A request in flight when the core reset appears is abandoned with ``apb_pslverr`` at once. The core side drops its acknowledge and starts no access while it sees the APB domain in reset.
 
-An access takes about eight ``apb_pclk`` cycles.
+An access takes five or six ``apb_pclk`` cycles, seven or eight when it follows the previous one at once (its request waits for the previous acknowledge to fall), and seven when it is refused.
 
 Clocks, resets and modes
 ------------------------
@@ -278,7 +279,7 @@ Units
    * - ``fmt_crossbar`` (x2)
      - puts each lane in its channel slot by the expected phase (s3 to s4), and marks each slot's first sample of an epoch
    * - ``fmt_requant`` (x2)
-     - committed and active thresholds, 2-bit codes (s5)
+     - committed thresholds, 2-bit codes (s5)
    * - ``fmt_level_counter`` (x2)
      - 26-bit count and snapshot for each channel
    * - ``fmt_corner_turn`` (x2)
@@ -321,21 +322,26 @@ Beat control, ``fmt_epoch_ctrl`` to both ``fmt_crossbar`` (s3):
    * - ``ctl_split``
      - 4
      - lane of channel 0 when a bank frame starts in the beat, else 8
-   * - ``ctl_first_lo``, ``ctl_first_hi``
-     - 1, 1
-     - the samples below, and at or above, the split are first samples of the newest epoch
+   * - ``ctl_first_lo``
+     - 1
+     - the samples below the split are in the first bank frame of the epoch that ``ctl_desc_lo`` describes
+   * - ``ctl_first_hi``
+     - 1
+     - the bank frame that starts at the split is the first of the epoch that ``ctl_desc_hi`` describes
+   * - ``ctl_desc_lo``, ``ctl_desc_hi``
+     - 7, 7
+     - descriptors of the epoch of the frame below the split and of the frame from the split: bit 6 first epoch of a second, bit 5 counted by the level counters, bit 4 kept, bit 3 buffer, bits 2 to 0 tag
    * - ``ctl_commit``
      - 1
-     - the beat starts an epoch that applies a new threshold set
-   * - ``ctl_tag``, ``ctl_buffer``, ``ctl_keep``, ``ctl_count``, ``ctl_second``
-     - 3, 1, 1, 1, 1
-     - descriptor of the newest epoch: tag, buffer, kept, counted by the level counters, first epoch of a second
+     - the epoch from the split applies a new threshold set
 
-Slots, ``fmt_crossbar`` to ``fmt_requant`` (s4): ``slot_valid`` [C], ``slot_sample`` [8C], ``slot_first`` [C], and ``slot_bad``, ``slot_commit``, ``slot_tag``, ``slot_buffer``, ``slot_keep``, ``slot_count``, ``slot_second`` as the beat control.
+Both descriptors are needed only when an epoch is abandoned within one bank frame of its start at 12 channels, where one beat holds the first samples of two epochs. A disabled start (``ENABLE`` cleared) has a descriptor that is neither kept nor counted, with bit 6 set.
 
-Codes, ``fmt_requant`` to ``fmt_level_counter`` and ``fmt_corner_turn`` (s5): ``code_valid`` [C], ``code_value`` [2C], ``code_first`` [C], and ``code_bad``, ``code_tag``, ``code_buffer``, ``code_keep``, ``code_count``, ``code_second``.
+Slots, ``fmt_crossbar`` to ``fmt_requant`` (s4): ``slot_valid`` [C], ``slot_sample`` [8C], ``slot_first`` [C], ``slot_upper`` [C] (the slot's lane is at or above the split), and ``slot_bad``, ``slot_commit``, ``slot_desc_lo``, ``slot_desc_hi`` as the beat control.
 
-Each channel of the level counter and the corner turn latches the descriptor fields with its first mark and uses them until its next first mark.
+Codes, ``fmt_requant`` to ``fmt_level_counter`` and ``fmt_corner_turn`` (s5): ``code_valid`` [C], ``code_value`` [2C], ``code_first`` [C], ``code_upper`` [C], and ``code_bad``, ``code_desc_lo``, ``code_desc_hi``.
+
+A slot's first mark is ``ctl_first_hi`` for a slot at or above the split and ``ctl_first_lo`` below it. Each channel of the level counter and the corner turn latches ``desc_hi`` (upper slot) or ``desc_lo`` with its first mark and uses it until its next first mark. In the corner turn a channel also stops writing after its 50th word, until its next first mark.
 
 Writes and buffers:
 
@@ -369,7 +375,11 @@ Writes and buffers:
    * - ``rd_en``, ``rd_pair``, ``rd_buffer``, ``rd_addr``
      - read issue, reorder memory
      - 1, 1, 1, 9
-     - read of one pair of one buffer; ``rd_en`` is the issue decision
+     - read of one pair of one buffer; ``rd_en`` is the issue decision of a data beat
+   * - ``mark_valid``, ``mark_header``, ``mark_index``, ``mark_pair``, ``mark_buffer``, ``mark_last``
+     - read issue, frame packer
+     - 1, 1, 2, 1, 1, 1
+     - the issued beat, two stages after the issue so that it lines up with ``cap_data``
    * - ``cap_data``
      - reorder memory, frame packer
      - 256
@@ -406,7 +416,7 @@ Registers:
    * - ``event_missing``, ``event_resync``, ``event_drop``, ``event_bad_beat``
      - epoch controller, register file
      - 1 each
-   * - ``running``, ``locked``, ``seconds``, ``epoch``, ``sequence``, ``count_second``
+   * - ``running``, ``locked``, ``seconds``, ``epoch``, ``sequence_number``, ``count_second``
      - epoch controller, register file
      - 1, 1, 32, 17, 32, 32
    * - ``thresh_a``, ``thresh_b``

@@ -1,0 +1,323 @@
+Goulburn-FMT verification
+=========================
+
+The block is verified at its ports by one self-checking testbench, ``goulburn_fmt_tb`` in ``tb/goulburn_fmt_tb.sv``. The reference model (``model/goulburn_fmt_model.py``) turns each scenario into three vector files, and the testbench drives the pins and the APB accesses from them and compares the frame stream and every register read with what the model expects. The testbench was written from the specification and the interface document, not from the RTL, and it never looks inside ``dut``. Its own protocol checks hold in every run, whatever the vectors say.
+
+``signoff`` builds the testbench with Verilator (``--binary --timing``) and runs it once for each entry of ``bench.plusargs`` in ``design.json``, with ``+period_ns`` added. A run passes when its last line is ``BENCH PASS``.
+
+Testbench structure
+-------------------
+
+The testbench instantiates the block once as ``dut``, at ``CHANNELS`` = 16. A build with ``+define+FMT_CHANNELS=12`` (or any value from 12 to 16) sets the same size in ``fmt_pkg`` and in the testbench, which then expects frames of 4 + 50 x ``CHANNELS`` beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - clocks
+     - ``clk`` at ``+period_ns`` (8.333 ns when it is absent), ``apb_pclk`` at 20 ns with its first rising edge at 13 ns. Every ``apb_pclk`` edge is an odd number of picoseconds away from every rising edge of ``clk`` and every input change on ``clk``, so the two domains never race in the testbench. The phase between the clocks drifts and repeats only after about 83 us.
+   * - loader
+     - reads ``pins.txt``, ``ops.txt`` and ``frames.txt`` of ``+test=NAME`` before time advances, and ends the run on the first line that does not parse
+   * - core driver
+     - applies line k of ``pins.txt`` and the ``rst_n`` level 0.2 ns after rising edge k of ``clk``
+   * - APB reset driver
+     - drives ``apb_presetn`` for each ``RST_APB``, 0.2 ns after ``apb_pclk`` edges
+   * - APB master
+     - runs the accesses of ``ops.txt`` in order, one at a time, and judges each one as it ends
+   * - samplers
+     - read the outputs of each domain on the falling edge of its clock, where they are stable in a zero-delay netlist simulation too
+   * - frame monitor
+     - checks the AXI4-Stream rules and the frame length, and matches every transferred beat against ``frames.txt``
+   * - watchdog
+     - ends the run with ``BENCH FAIL`` when it runs 900 ``clk`` cycles longer than ``pins.txt``
+
+Scan is held off in every run: ``scan_mode``, ``scan_en`` and ``scan_in`` are 0.
+
+Each error is printed as a line ``ERROR cycle K: ...``, where K is the latest ``clk`` edge. The run stops with ``BENCH FAIL`` after ten errors, or at once when a file cannot be read or an APB access hangs. Otherwise it ends after the last line of ``pins.txt`` with a ``SUMMARY`` line and ``BENCH PASS`` or ``BENCH FAIL``.
+
+Checks
+~~~~~~
+
+The protocol checks come from the interface document and are armed from the first assertion of the reset of their domain, since no output is defined before that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - stream stability
+     - while ``fs_tvalid`` is high and ``fs_tready`` low, ``fs_tvalid``, ``fs_tdata`` and ``fs_tlast`` hold until the beat transfers, unless ``rst_n`` asserts
+   * - core reset
+     - ``fs_tvalid`` is low in every cycle in which ``rst_n`` is low
+   * - APB reset
+     - ``apb_pready`` and ``apb_pslverr`` are low in every ``apb_pclk`` cycle in which ``apb_presetn`` is low
+   * - known outputs
+     - ``fs_tvalid``, ``fs_tlast``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` are never unknown after the reset of their domain (``scan_out`` after both)
+   * - read data
+     - ``apb_prdata`` is zero when a write or an error ends
+   * - frame length
+     - ``fs_tlast`` is high on beat 4 + 50C - 1 of each frame and on no other beat (804 beats, 6,432 bytes at 16 channels)
+   * - APB latency
+     - every access ends within 400 ``clk`` cycles of its ``CYCLE``
+   * - frames
+     - every received beat matches the expected frames in order, and every ``must`` frame is received whole
+   * - registers
+     - every read and error response matches its operation in ``ops.txt``
+
+Frame matching
+~~~~~~~~~~~~~~
+
+The monitor keeps the index of the next expected frame. When the first beat of a frame arrives, the candidates are the expected frames from that index up to and including the first ``must`` frame, because any ``may`` frame can be missing. Each beat removes the candidates that differ from it. When no candidate is left, the first mismatch is printed with the frame's sequence number, the beat index, and the expected and received ``fs_tlast`` and ``fs_tdata``, and matching stops for the rest of the run. At ``fs_tlast`` the earliest candidate left is taken as received, and the ``may`` frames before it as not sent.
+
+A frame that ``rst_n`` cuts is taken as the earliest ``may`` candidate that matches its prefix. If every candidate is a ``must`` frame, the run fails. A frame still open at the end of the run is accepted only if a ``may`` candidate matches it. At the end, every ``must`` frame after the last frame taken is reported as not received.
+
+Figures
+~~~~~~~
+
+The ``sustained`` run prints two figures, which ``signoff`` records as ``bench_frame_cycles`` and ``bench_ready_pct``:
+
+- ``FIGURE frame_cycles N`` is the mean distance in cycles between the transfers of the first beats of consecutive whole frames, rounded to the nearest integer. The run fails if fewer than two whole frames arrive.
+- ``FIGURE ready_pct N`` is the share of cycles of the run in which ``fs_tready`` was high, in percent, rounded to the nearest integer.
+
+Vector format
+-------------
+
+The vector files are the contract between the model and the testbench. Each run NAME has a folder ``tests/cases/NAME/`` with three text files, written by ``model/gen_cases.py``. Each file starts with the line ``# generated by model/gen_cases.py, do not edit``, and the testbench fails a file that does not. Any other line that starts with ``#`` is a comment, and blank lines are skipped.
+
+Pins
+~~~~
+
+``pins.txt`` has one line per ``clk`` cycle k = 0, 1, 2 and so on:
+
+.. code-block:: text
+
+   VA PA DA VB PB DB PPS READY
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Port
+     - Format
+   * - VA, VB
+     - ``pfb_a_valid``, ``pfb_b_valid``
+     - one binary digit
+   * - PA, PB
+     - ``pfb_a_phase``, ``pfb_b_phase``
+     - one hex digit
+   * - DA, DB
+     - ``pfb_a_data[63:0]``, ``pfb_b_data[63:0]``
+     - 16 hex digits
+   * - PPS
+     - ``tim_pps``
+     - one binary digit
+   * - READY
+     - ``fs_tready``
+     - one binary digit
+
+Edge 0 is the first rising edge of ``clk`` in the simulation. Line k is applied just after edge k, so the block samples it at edge k + 1. The run ends after the last line. A beat offered on cycle k with READY high in line k transfers at edge k + 1.
+
+Operations
+~~~~~~~~~~
+
+``ops.txt`` holds one timed operation per line, in cycle order, as ``CYCLE OP ARGS``. CYCLE and N are decimal, and ADDR (up to 3 digits), DATA, EXPECT and MASK (up to 8 digits) are hex without a prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Meaning
+   * - ``CYCLE RST_CORE N``
+     - ``rst_n`` low from just after ``clk`` edge CYCLE to just after edge CYCLE + N
+   * - ``CYCLE RST_APB N``
+     - ``apb_presetn`` low from the first ``apb_pclk`` rising edge after ``clk`` edge CYCLE, for N ``apb_pclk`` cycles
+   * - ``CYCLE WRITE ADDR DATA``
+     - write, which must end without ``apb_pslverr``
+   * - ``CYCLE READ ADDR EXPECT MASK``
+     - read, which must end without ``apb_pslverr`` and with (``apb_prdata`` & MASK) = EXPECT
+   * - ``CYCLE WRITE_ERR ADDR DATA``, ``CYCLE READ_ERR ADDR``
+     - access that must end with ``apb_pslverr`` and ``apb_prdata`` = 0
+   * - ``CYCLE WRITE_ANY ADDR DATA``, ``CYCLE READ_ANY ADDR``
+     - access whose outcome is free, for an access that a reset races
+   * - ``CYCLE READ_OK ADDR EXPECT MASK``
+     - as ``READ``, but an error response is also accepted
+
+Both resets are high from time 0 until their first operation. The accesses run one after another on ``apb_pclk``. Access i starts its setup phase (``apb_psel`` high, ``apb_penable`` low) at the first ``apb_pclk`` rising edge after both ``clk`` edge CYCLE and the end of access i - 1, and stays in its access phase until ``apb_pready``. Two accesses never overlap, and ``apb_psel`` is low for at least one ``apb_pclk`` cycle between them. A reset operation does not wait for the accesses. The testbench fails a run if an access ends more than 400 ``clk`` cycles after its CYCLE, so the model must leave room.
+
+Two rules of the testbench decide the cases where a reset of the APB domain meets an access:
+
+- An access never starts while ``apb_presetn`` is low, nor at the ``apb_pclk`` edge at which an ``RST_APB`` is due. It starts at the first edge after the release.
+- An access in flight when ``apb_presetn`` falls is dropped at the next ``apb_pclk`` edge, as a master in reset would drop it. This is allowed only for ``WRITE_ANY``, ``READ_ANY`` and ``READ_OK``, and fails any other operation.
+
+Frames
+~~~~~~
+
+``frames.txt`` lists the expected frames in order. Each frame starts with a line ``FRAME SEQ KIND`` (SEQ decimal, KIND ``must`` or ``may``), followed by one line ``L DATA`` per beat (L is ``fs_tlast``, DATA is ``fs_tdata[63:0]`` in 16 hex digits). The testbench checks that every listed frame has 4 + 50C beats with L = 1 on the last beat only.
+
+A ``must`` frame must be received whole and in order. A ``may`` frame, which a reset can cut or whose timing the model cannot fix, may be received whole, cut short by a core reset (any prefix, then the reset) or not at all. Beats that match no listed frame fail the run, and so does a ``must`` frame that has not arrived by the end of the run.
+
+Runs
+----
+
+Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10 ``apb_pclk`` cycles from cycle 0. The filter bank sends random samples at 16 channels, with a beat in every cycle and the phase stepping 0, 8, 0 and so on, apart from the gaps and faults named below. The runs that need a new second load the epoch number 74,998 or 74,999 with ``TIME_LOAD``, so that the wrap comes within a few epochs instead of after 75,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Stimulus and checks
+   * - ``sustained``
+     - 10,000
+     - ``STATION``, ``USER`` and the time loaded, then ``ENABLE``. Five frames, an on-time 1PPS at the wrap, and two full threshold sets, each written during an epoch and committed before the next start. ``fs_tready`` is high on exactly 60% of the cycles in a shuffled order. The state, the event counters and two channels' counts are read at the end. Prints ``frame_cycles`` and ``ready_pct``.
+   * - ``phases``
+     - 15,453
+     - The 1PPS edge on the phase-0 beat, on the phase-8 beat, in a one-cycle gap after each of them and in a three-cycle gap, each position reached in turn by a resync or by clearing and setting ``ENABLE``. The counts are read after the first resync. A second threshold set is written across an epoch start, with ``COMMIT`` after it.
+   * - ``pps_missing``
+     - 9,562
+     - No edge at the first wrap, then an on-time edge at the second. ``MISSING`` in ``STATUS`` and its W1C clear, the missing-second count in ``EVENTS1``, the header flag, ``SECONDS``, ``COUNT_SECOND`` and the counts of three channels of each stream after each wrap.
+   * - ``pps_displaced``
+     - 17,886
+     - Edges one bank frame before the wrap, one bank frame after it, one cycle after it, one whole epoch early and seven cycles early, and an extra edge inside a second. ``SECONDS``, ``EPOCH``, ``STATUS`` and both event registers are read after each, and the time is loaded again for the next one.
+   * - ``beat_faults``
+     - 6,547
+     - Beats with differing phases while ``ENABLE`` is written (no lock, no count), a one-sided beat before the first edge, a phase mismatch and a one-sided beat on each stream in one epoch, a fault in the start beat of the next and an unexpected phase. Gaps of 1 to 30 cycles in two epochs. ``BAD_BEAT`` and its W1C clear, the fault count, the header flag and every channel's count after the wrap.
+   * - ``drop``
+     - 11,458
+     - ``fs_tready`` low until both buffers are full and two epochs are dropped, then high on 70% of cycles. ``DROP`` and its clear, the drop count, ``SEQUENCE`` across the dropped epochs and the dropped flag in the next header.
+   * - ``reset_core``
+     - 9,534
+     - A core reset of the minimum length while a frame is on the stream (that frame is a ``may`` frame), a read in the first cycle after it, reset values read back, ``ENABLE`` again and a new first edge. Then a core reset of 150 cycles with a read and a write inside it, both of which must end with ``apb_pslverr``, and the cleared registers read after it.
+   * - ``reset_apb``
+     - 6,726
+     - An APB reset of the minimum length in the middle of a frame with a read in the first ``apb_pclk`` cycle after it, and an APB reset of 20 cycles in a later epoch. The core registers keep their values and every frame must arrive whole. ``fs_tready`` high on 80% of cycles.
+   * - ``reset_bridge``
+     - 16,106
+     - 144 races: an APB reset, a core reset or both, asserted 0 to 23 ``clk`` cycles into a read of ``ID`` (``READ_OK``) and into a write of ``USER`` (``WRITE_ANY``), each followed by a read of ``USER`` that must be served normally with the value that the model predicts.
+   * - ``apb``
+     - 13,100
+     - ``ENABLE`` written while ``tim_pps`` is high, so the first edge comes from the next pulse. Errors for unmapped addresses and for channels at or above ``CHANNELS``, writes to read-only registers ignored, a threshold written without ``COMMIT``, a count read across a second boundary bracketed by ``COUNT_SECOND``, ``COMMIT`` close to an epoch start, a ``BAD_BEAT`` W1C write while faults arrive in every cycle, and a ``COMMIT`` written four cycles after the start that takes the previous request.
+
+The ten runs took 2.8 s of simulation together in the ``signoff`` run (its figure ``rtl_simulation_s``), against the 40 s allowed, and the whole bench check took about 20 s with the Verilator build.
+
+What is covered
+---------------
+
+The findings of the design review (Goulburn-FMT design review) map to the runs as follows. R3, R5, R6, R7 and R10 concern area, floorplan, timing and the clock tree, and are checked by the flow and its records, not by this testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding or case
+     - Run
+     - How
+   * - R1, epoch start splits a bank frame
+     - ``phases``
+     - the first edge in each cycle position of a bank frame and in gaps, with every channel's data compared
+   * - R2, missing or displaced 1PPS
+     - ``pps_missing``, ``pps_displaced``
+     - header seconds, ``SECONDS`` and ``COUNT_SECOND`` compared after a missing edge, edges displaced by a bank frame, a cycle, seven cycles and a whole epoch, and an extra edge
+   * - R4, reset racing the bridge
+     - ``reset_bridge``, ``reset_core``, ``reset_apb``
+     - each reset in each of 24 cycles of a read and of a write, the outcome held to those allowed and the next access checked, and accesses inside a core reset ending with ``apb_pslverr``
+   * - R8, ``ENABLE`` during a high ``tim_pps``
+     - ``apb``
+     - no epoch starts on the level, the first frame follows the next edge
+   * - R9, threshold update across an epoch start
+     - ``phases``, ``apb``
+     - writes that straddle a start, ``COMMIT`` close to a start, and every frame's data compared, so a mixed set shows as a data mismatch
+   * - S1, a rejected beat keeps its place and the swap still happens
+     - ``beat_faults``
+     - faults of every kind in mid-epoch and in a start beat, with later frames on time and their data and headers compared
+   * - S2, an edge one bank frame early or late gives S + 1
+     - ``pps_displaced``
+     - both edges, with the header seconds and ``SECONDS`` after each
+   * - S3, an edge one cycle after a wrap sends the finished epoch and discards only the new one
+     - ``pps_displaced``
+     - the frame of epoch 74,999 (sequence 5) is a ``must`` frame, and the new epoch 0 (sequence 6) is absent from the list
+   * - S4, at 12 channels an epoch that starts inside a beat switches thresholds and takes count snapshots per channel
+     - none in the bench list
+     - needs a 12-channel build, see below
+
+What is not covered
+-------------------
+
+- S4 needs a 12-channel build and is not in the bench list. At 16 channels a bank frame always starts in lane 0, so no epoch starts inside a beat. With ``+define+FMT_CHANNELS=12`` and vectors from ``model/gen_cases.py --channels 12``, ``phases`` places an edge on a phase-8 beat, where the bank frame starts at lane 4, and ``beat_faults`` adds a phase at or above ``CHANNELS``. That build was run once (see Results). Its ``phases`` compares every channel's data across a start inside a beat, but applies no new threshold set and reads no counts at such a start, so the per-channel switch of thresholds and count snapshots that S4 asks for is still not checked.
+- Scan is never enabled, so ``scan_mode``, ``scan_en`` and the bypass of the reset synchronizers are not exercised here.
+- No run lasts a full second of 75,000 epochs. The wraps come from loaded epoch numbers, so the 26-bit counts, the 16-bit event counters and the sequence number never wrap.
+- ``EPOCH_LOAD`` values of 75,000 and more are not written.
+- The APB master is always well behaved: no access without a setup phase, no change of address during an access, no ``apb_penable`` without ``apb_psel``.
+- ``apb_prdata`` is checked only when an access ends, and ``apb_pready`` is not checked outside an access.
+- Each race in ``reset_bridge`` sees one phase between the clocks, and resets shorter than the minimum are not applied.
+- The checks for unknown values cannot fire in Verilator, which has two states, so they cannot fail in any run of ``signoff``. The testbench has not been run in a four-state simulator.
+
+Results
+-------
+
+We ran ``signoff run signoff/goulburn_fmt.toml --only design,bench`` on the RTL and the vectors as they stand. The design and bench checks pass, with every run ending in ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+     - Frames (whole, cut)
+     - APB accesses
+   * - ``sustained``
+     - pass
+     - 0.35 s
+     - 5, 0
+     - 82
+   * - ``phases``
+     - pass
+     - 0.50 s
+     - 7, 0
+     - 113
+   * - ``pps_missing``
+     - pass
+     - 0.32 s
+     - 5, 0
+     - 40
+   * - ``pps_displaced``
+     - pass
+     - 0.55 s
+     - 8, 0
+     - 53
+   * - ``beat_faults``
+     - pass
+     - 0.21 s
+     - 3, 0
+     - 53
+   * - ``drop``
+     - pass
+     - 0.53 s
+     - 4, 0
+     - 14
+   * - ``reset_core``
+     - pass
+     - 0.21 s
+     - 3, 1
+     - 28
+   * - ``reset_apb``
+     - pass
+     - 0.25 s
+     - 3, 0
+     - 19
+   * - ``reset_bridge``
+     - pass
+     - 0.51 s
+     - 2, 1
+     - 301
+   * - ``apb``
+     - pass
+     - 0.41 s
+     - 7, 0
+     - 58
+
+The times are those of the simulation binary alone, from a build of the same sources. The ``sustained`` run gives ``frame_cycles`` 1600 and ``ready_pct`` 60.
+
+An earlier version of the register file failed seven of these runs. Every run resets both domains from cycle 0, and Verilator starts every register at 0, so the output of each reset synchronizer was already low when ``rst_n`` fell and never had a falling edge. The shadow thresholds, which have an asynchronous reset on a gated clock, saw neither a reset edge nor a clock edge and kept 0 instead of 0x20. The first failure was in ``pps_missing`` at cycle 2220 (frame 0 beat 29, expected ``d5db79dff4ffa535``, received ``d5df7ddff5fff575``), and ``COUNT_A[1]`` read 0x640 where the model expects 0x4AA. The register file now enables those gates while the core is in reset. Note that any register with an asynchronous reset and a clock that stops during reset has the same hazard in a two-state simulation, and in the netlist runs from a random start.
+
+We also ran the ten scenarios once at 12 channels, from a build with ``+define+FMT_CHANNELS=12`` and vectors from ``model/gen_cases.py --channels 12`` written outside ``tests/cases``. All ten passed, and ``sustained`` gave ``frame_cycles`` 1601. These runs are not part of the bench list.

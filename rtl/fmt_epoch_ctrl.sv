@@ -289,6 +289,7 @@ module fmt_epoch_ctrl
   // The wide counts follow one cycle after the start, from the marks already
   // registered at s3, so the start decision never reaches a carry chain.
   logic        started;
+  logic [1:0]  taken;
   logic        step_second;
   logic [31:0] next_seconds;
   logic [16:0] next_epoch;
@@ -296,6 +297,8 @@ module fmt_epoch_ctrl
   logic        next_last;
 
   assign started = ctl_first_hi & ctl_desc_hi[DESC_COUNT];
+  assign taken[0] = started & ctl_desc_hi[DESC_KEEP] & ~ctl_desc_hi[DESC_BUFFER];
+  assign taken[1] = started & ctl_desc_hi[DESC_KEEP] & ctl_desc_hi[DESC_BUFFER];
   assign step_second = wrapped | (event_resync & epoch_late);
 
   always_comb begin
@@ -337,8 +340,7 @@ module fmt_epoch_ctrl
       if (ctl_first_hi & ctl_desc_hi[DESC_SECOND]) begin
         count_second <= seconds;
       end
-      desc_load[0] <= started & ctl_desc_hi[DESC_KEEP] & ~ctl_desc_hi[DESC_BUFFER];
-      desc_load[1] <= started & ctl_desc_hi[DESC_KEEP] & ctl_desc_hi[DESC_BUFFER];
+      desc_load <= taken;
     end
   end
 
@@ -350,8 +352,11 @@ module fmt_epoch_ctrl
     logic drain_take;
     logic bad_word;
 
-    assign step_a = word_a_done & (word_a_buffer == 1'(b)) & filling[b];
-    assign step_b = word_b_done & (word_b_buffer == 1'(b)) & filling[b];
+    // A corner turn reports a word one cycle after it checked the tag, so a
+    // word reported just after a resync took this buffer again belongs to
+    // the abandoned epoch and is not counted.
+    assign step_a = word_a_done & (word_a_buffer == 1'(b)) & filling[b] & ~taken[b];
+    assign step_b = word_b_done & (word_b_buffer == 1'(b)) & filling[b] & ~taken[b];
     assign complete = (words_a[b] == WORD_BITS'(WORDS)) & (words_b[b] == WORD_BITS'(WORDS));
     assign drain_take = drain_start & (drain_buffer == 1'(b)) & full[b];
     assign bad_word = (step_a & word_a_bad) | (step_b & word_b_bad);

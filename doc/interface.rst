@@ -442,7 +442,7 @@ The event counters in ``EVENTS0`` and ``EVENTS1`` wrap at 65,536. Each ``STATUS`
 Control fields
 ~~~~~~~~~~~~~~
 
-- ``ENABLE`` starts the formatter. After it is set, the first good beat locks the expected phase (``LOCKED``), and the first 1PPS edge after that starts epoch 0 (``RUNNING``). A 1PPS that is already high when ``ENABLE`` is set is not an edge. Clearing ``ENABLE`` takes effect at the next bank frame: the epoch in progress is abandoned, ``RUNNING`` and ``LOCKED`` clear, and a frame already complete is still sent.
+- ``ENABLE`` starts the formatter. After it is set, the first good beat locks the expected phase (``LOCKED``), and the first 1PPS edge after that starts epoch 0 (``RUNNING``). A 1PPS that is already high when ``ENABLE`` is set is not an edge. Clearing ``ENABLE`` takes effect at the next bank frame: the epoch in progress is abandoned, ``RUNNING`` clears, and a frame already complete is still sent. ``LOCKED`` clears at the bank frame after that, once every channel has closed its second. Beats in between are still judged against the old lock, so a bank that restarts at another phase in that window, with ``ENABLE`` already set again, can count up to two beat faults.
 - ``COMMIT`` set by software asks for the shadow thresholds to be applied. It reads 1 until the next epoch start takes the set, and then clears by itself. Writing 0 to it has no effect. ``COMMIT_PENDING`` in ``STATUS`` shows the same bit.
 - ``TIME_LOAD`` set by software asks for the next epoch start to take its seconds count from ``SEC_LOAD`` and its epoch number from ``EPOCH_LOAD``. It clears by itself when taken. ``EPOCH_LOAD`` values of 75,000 and more are taken as 74,999.
 

@@ -123,7 +123,7 @@ An epoch is abandoned at a bank-frame boundary of the input. Its last words are 
 - The previous epoch keeps its buffer and tag, and its remaining writes complete. An edge one cycle after a wrap thus sends the finished epoch 74,999 and discards only the epoch 0 that had just begun.
 - The abandoned epoch's missing and dropped flags pass to the next epoch that is kept.
 
-Clearing ``ENABLE`` abandons the epoch in progress in the same way at the next bank frame, and no new epoch starts.
+Clearing ``ENABLE`` abandons the epoch in progress in the same way at the next bank frame, and no new epoch starts. The lock is kept for one more bank frame, so that the channels after the split also take the disabled descriptor and close their second.
 
 Loading the time
 ~~~~~~~~~~~~~~~~

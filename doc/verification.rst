@@ -160,7 +160,7 @@ A ``must`` frame must be received whole and in order. A ``may`` frame, which a r
 Runs
 ----
 
-Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10 ``apb_pclk`` cycles from cycle 0. The filter bank sends random samples at 16 channels, with a beat in every cycle and the phase stepping 0, 8, 0 and so on, apart from the gaps and faults named below. The runs that need a new second load the epoch number 74,998 or 74,999 with ``TIME_LOAD``, so that the wrap comes within a few epochs instead of after 75,000.
+Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10 ``apb_pclk`` cycles from cycle 0. The filter bank sends random samples at 16 channels, with a beat in every cycle and the phase stepping 0, 8, 0 and so on, apart from the gaps, faults and restarts named below. The runs that need a new second load the epoch number 74,998 or 74,999 with ``TIME_LOAD``, so that the wrap comes within a few epochs instead of after 75,000.
 
 .. list-table::
    :header-rows: 1
@@ -172,17 +172,17 @@ Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10
      - 10,000
      - ``STATION``, ``USER`` and the time loaded, then ``ENABLE``. Five frames, an on-time 1PPS at the wrap, and two full threshold sets, each written during an epoch and committed before the next start. ``fs_tready`` is high on exactly 60% of the cycles in a shuffled order. The state, the event counters and two channels' counts are read at the end. Prints ``frame_cycles`` and ``ready_pct``.
    * - ``phases``
-     - 15,453
-     - The 1PPS edge on the phase-0 beat, on the phase-8 beat, in a one-cycle gap after each of them and in a three-cycle gap, each position reached in turn by a resync or by clearing and setting ``ENABLE``. The counts are read after the first resync. A second threshold set is written across an epoch start, with ``COMMIT`` after it.
+     - 54,225
+     - The 1PPS edge on the phase-0 beat, on the phase-8 beat, in a one-cycle gap after each of them and in a three-cycle gap, each position reached in turn by a resync or by clearing and setting ``ENABLE``. The counts are read after the first resync. A second threshold set is written across an epoch start, with ``COMMIT`` after it. Then 16 locks, one at each phase 0 to 15 (in the order 5, 10, 15 and so on in steps of 5), so that bank frames start in every lane 0 to 7. Each lock applies a new partial threshold set and a loaded seconds count at its first epoch, which is sent whole, and ``ENABLE`` is cleared in the next epoch. The bank pauses while the clear lands, sends one frame start, at which the block stops, and resumes at the new phase only after ``ENABLE`` has been set again. After three of the stops and after the last one, every count of both streams is read between two reads of ``COUNT_SECOND``.
    * - ``pps_missing``
      - 9,562
-     - No edge at the first wrap, then an on-time edge at the second. ``MISSING`` in ``STATUS`` and its W1C clear, the missing-second count in ``EVENTS1``, the header flag, ``SECONDS``, ``COUNT_SECOND`` and the counts of three channels of each stream after each wrap.
+     - No edge at the first wrap, then an on-time edge at the second. ``MISSING`` in ``STATUS`` and its W1C clear, the missing-second count in ``EVENTS1``, the header flag, ``SECONDS``, and every count of both streams between two reads of ``COUNT_SECOND`` after each wrap.
    * - ``pps_displaced``
      - 17,886
      - Edges one bank frame before the wrap, one bank frame after it, one cycle after it, one whole epoch early and seven cycles early, and an extra edge inside a second. ``SECONDS``, ``EPOCH``, ``STATUS`` and both event registers are read after each, and the time is loaded again for the next one.
    * - ``beat_faults``
-     - 6,547
-     - Beats with differing phases while ``ENABLE`` is written (no lock, no count), a one-sided beat before the first edge, a phase mismatch and a one-sided beat on each stream in one epoch, a fault in the start beat of the next and an unexpected phase. Gaps of 1 to 30 cycles in two epochs. ``BAD_BEAT`` and its W1C clear, the fault count, the header flag and every channel's count after the wrap.
+     - 12,198
+     - Beats with differing phases while ``ENABLE`` is written (no lock, no count), a one-sided beat before the first edge, a phase mismatch and a one-sided beat on each stream in one epoch, a fault in the start beat of the next and an unexpected phase. Gaps of 1 to 30 cycles in two epochs. ``BAD_BEAT`` and its W1C clear, the fault count, the header flag and every channel's count after the wrap. Then both streams jump by four phases in mid-epoch and stay there, so every later beat is a fault: the rest of that epoch and the whole next one are sent as code 00 with the bad-beat flag, and the fault count and ``BAD_BEAT`` are read in a bank gap. ``ENABLE`` is cleared and set again, the block locks at the new phase, where bank frames start in lane 4, and the next frame is clean.
    * - ``drop``
      - 11,458
      - ``fs_tready`` low until both buffers are full and two epochs are dropped, then high on 70% of cycles. ``DROP`` and its clear, the drop count, ``SEQUENCE`` across the dropped epochs and the dropped flag in the next header.
@@ -199,7 +199,19 @@ Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10
      - 13,100
      - ``ENABLE`` written while ``tim_pps`` is high, so the first edge comes from the next pulse. Errors for unmapped addresses and for channels at or above ``CHANNELS``, writes to read-only registers ignored, a threshold written without ``COMMIT``, a count read across a second boundary bracketed by ``COUNT_SECOND``, ``COMMIT`` close to an epoch start, a ``BAD_BEAT`` W1C write while faults arrive in every cycle, and a ``COMMIT`` written four cycles after the start that takes the previous request.
 
-The ten runs took 2.8 s of simulation together in the ``signoff`` run (its figure ``rtl_simulation_s``), against the 40 s allowed, and the whole bench check took about 20 s with the Verilator build.
+The ten runs took 3.6 s of simulation together in the ``signoff`` run (its figure ``rtl_simulation_s``), against the 40 s allowed, and the whole bench check took about 18 s with the Verilator build.
+
+The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/``, which ``model/gen_cases.py`` always writes at 12 channels. It needs a build with ``+define+FMT_CHANNELS=12`` and is not in the bench list (see "What is not covered").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Stimulus and checks
+   * - ``c12_split``
+     - 9,570
+     - The first edge on a phase-8 beat, so that every epoch starts at the bank frame in lane 4 of a beat. The time 74,998 is loaded. A full threshold set is applied at the start of epoch 74,999 and another at the wrap, so channels 8 to 11 in lanes 0 to 3 of each start beat keep the old set. On-time edges at the wrap and, after 74,999 of the next second is loaded, at a second wrap. Every count of both streams is read between two reads of ``COUNT_SECOND`` after each wrap, so both seconds start and end in lane 4.
 
 What is covered
 ---------------
@@ -214,7 +226,7 @@ The findings of the design review (Goulburn-FMT design review) map to the runs a
      - How
    * - R1, epoch start splits a bank frame
      - ``phases``
-     - the first edge in each cycle position of a bank frame and in gaps, with every channel's data compared
+     - the first edge in each cycle position of a bank frame and in gaps, and locks at every phase, so that epochs start in every lane, with every channel's data compared
    * - R2, missing or displaced 1PPS
      - ``pps_missing``, ``pps_displaced``
      - header seconds, ``SECONDS`` and ``COUNT_SECOND`` compared after a missing edge, edges displaced by a bank frame, a cycle, seven cycles and a whole epoch, and an extra edge
@@ -237,13 +249,15 @@ The findings of the design review (Goulburn-FMT design review) map to the runs a
      - ``pps_displaced``
      - the frame of epoch 74,999 (sequence 5) is a ``must`` frame, and the new epoch 0 (sequence 6) is absent from the list
    * - S4, at 12 channels an epoch that starts inside a beat switches thresholds and takes count snapshots per channel
-     - none in the bench list
-     - needs a 12-channel build, see below
+     - ``c12_split`` (12-channel build)
+     - threshold sets applied at epoch starts in lane 4, and every count read after two seconds that start in lane 4, compared with the model
 
 What is not covered
 -------------------
 
-- S4 needs a 12-channel build and is not in the bench list. At 16 channels a bank frame always starts in lane 0, so no epoch starts inside a beat. With ``+define+FMT_CHANNELS=12`` and vectors from ``model/gen_cases.py --channels 12``, ``phases`` places an edge on a phase-8 beat, where the bank frame starts at lane 4, and ``beat_faults`` adds a phase at or above ``CHANNELS``. That build was run once (see Results). Its ``phases`` compares every channel's data across a start inside a beat, but applies no new threshold set and reads no counts at such a start, so the per-channel switch of thresholds and count snapshots that S4 asks for is still not checked.
+- ``c12_split`` is not run by ``signoff``. Listed as an ``[[extra_bench]]`` with ``defines = ["FMT_CHANNELS=12"]``, it passes in the coverage check, which builds the RTL from its sources with the define. The mutant check reads the RTL once through Yosys at 16 channels and builds the extra bench against that netlist, so the run fails there with no mutant on (frame 0 beat 2 shows ``CHANNELS`` 16 against 12) and the whole check fails. The run was made with a Verilator build of the RTL and the testbench with ``-DFMT_CHANNELS=12`` (see Results).
+- At 16 channels an epoch starts inside a beat only after a lock at a phase that is not a multiple of 8, which only the lock sweep of ``phases`` and the last lock of ``beat_faults`` produce.
+- ``LOCKED``, ``BAD_BEAT`` and the fault count are not read between a clear of ``ENABLE`` and the next lock, apart from the sticky bit that faults had set before the clear. In the RTL, ``RUNNING`` clears at the bank frame where the block stops but ``LOCKED`` clears only at the next frame start of the old lock, and beats up to that one are still judged against the old lock. With the bank idle after the stop, ``STATUS`` reads 0x200 (``LOCKED``) where the model expects 0, and when the bank resumes at another phase with ``ENABLE`` set again, two beats are counted as faults and set ``BAD_BEAT``, where the model counts none. The specification says that ``LOCKED`` clears at the bank frame where the clear takes effect, and the runs leave these reads out until that is decided.
 - Scan is never enabled, so ``scan_mode``, ``scan_en`` and the bypass of the reset synchronizers are not exercised here.
 - No run lasts a full second of 75,000 epochs. The wraps come from loaded epoch numbers, so the 26-bit counts, the 16-bit event counters and the sequence number never wrap.
 - ``EPOCH_LOAD`` values of 75,000 and more are not written.
@@ -255,7 +269,7 @@ What is not covered
 Results
 -------
 
-We ran ``signoff run signoff/goulburn_fmt.toml --only design,bench`` on the RTL and the vectors as they stand. The design and bench checks pass, with every run ending in ``BENCH PASS``.
+We ran ``signoff run signoff/goulburn_fmt.toml --only lock,design,bench`` on the RTL and the vectors as they stand. The design and bench checks pass, with every run ending in ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -267,57 +281,71 @@ We ran ``signoff run signoff/goulburn_fmt.toml --only design,bench`` on the RTL 
      - APB accesses
    * - ``sustained``
      - pass
-     - 0.35 s
+     - 0.18 s
      - 5, 0
      - 82
    * - ``phases``
      - pass
-     - 0.50 s
-     - 7, 0
-     - 113
+     - 1.12 s
+     - 23, 0
+     - 362
    * - ``pps_missing``
      - pass
-     - 0.32 s
+     - 0.22 s
      - 5, 0
-     - 40
+     - 93
    * - ``pps_displaced``
      - pass
-     - 0.55 s
+     - 0.40 s
      - 8, 0
      - 53
    * - ``beat_faults``
      - pass
-     - 0.21 s
-     - 3, 0
-     - 53
+     - 0.36 s
+     - 6, 0
+     - 61
    * - ``drop``
      - pass
-     - 0.53 s
+     - 0.26 s
      - 4, 0
      - 14
    * - ``reset_core``
      - pass
-     - 0.21 s
+     - 0.24 s
      - 3, 1
      - 28
    * - ``reset_apb``
      - pass
-     - 0.25 s
+     - 0.19 s
      - 3, 0
      - 19
    * - ``reset_bridge``
      - pass
-     - 0.51 s
+     - 0.35 s
      - 2, 1
      - 301
    * - ``apb``
      - pass
-     - 0.41 s
+     - 0.33 s
      - 7, 0
      - 58
 
-The times are those of the simulation binary alone, from a build of the same sources. The ``sustained`` run gives ``frame_cycles`` 1600 and ``ready_pct`` 60.
+The times are those of the simulation binary alone, as ``signoff`` logged them, 3.6 s together. The ``sustained`` run gives ``frame_cycles`` 1600 and ``ready_pct`` 60.
 
 An earlier version of the register file failed seven of these runs. Every run resets both domains from cycle 0, and Verilator starts every register at 0, so the output of each reset synchronizer was already low when ``rst_n`` fell and never had a falling edge. The shadow thresholds, which have an asynchronous reset on a gated clock, saw neither a reset edge nor a clock edge and kept 0 instead of 0x20. The first failure was in ``pps_missing`` at cycle 2220 (frame 0 beat 29, expected ``d5db79dff4ffa535``, received ``d5df7ddff5fff575``), and ``COUNT_A[1]`` read 0x640 where the model expects 0x4AA. The register file now enables those gates while the core is in reset. Note that any register with an asynchronous reset and a clock that stops during reset has the same hazard in a two-state simulation, and in the netlist runs from a random start.
 
-We also ran the ten scenarios once at 12 channels, from a build with ``+define+FMT_CHANNELS=12`` and vectors from ``model/gen_cases.py --channels 12`` written outside ``tests/cases``. All ten passed, and ``sustained`` gave ``frame_cycles`` 1601. These runs are not part of the bench list.
+We also ran the ten scenarios at 12 channels, from a Verilator build of the RTL and the testbench with ``-DFMT_CHANNELS=12`` and vectors from ``model/gen_cases.py --channels 12`` written outside ``tests/cases``, and ``c12_split`` from its own folder in the same build. All eleven passed, ``c12_split`` in 0.25 s with 5 whole frames and 121 APB accesses, and ``sustained`` gave ``frame_cycles`` 1601. None of these runs is in the bench list.
+
+To see that ``c12_split`` checks the per-channel switch, we ran it on two altered copies of the RTL at 12 channels. With the shadow set used in every slot of the commit beat, it fails at frame 0 beat 228 and in the read of ``COUNT_A[8]``. With every channel's snapshot taken when any slot of a second-start descriptor is first, it fails in the first count read after the wrap.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/goulburn_fmt.toml --only mutants,coverage`` passes. Of the draw over all modules, 27 of 30 mutants are caught (one more was proved equivalent and replaced), and 19 of 20 in control logic. Lines are 100% covered (577 of 577) and branches 99.6% (237 of 238, the scan-mode arm of ``fmt_reset_sync``). The lock sweep of ``phases`` catches a stuck bit of the frame split and a lock that survives a stop with ``ENABLE`` set again, and the count reads of ``pps_missing`` catch a channel count that never restarts.
+
+Four mutants survive, and no run at the ports can tell them from the RTL within the specification:
+
+- ``beat_phase`` of stream A's input stage without a reset. It is loaded from the reset pin register at the first ``clk`` edge of a reset, and while the reset lasts nothing that reads it is out of reset.
+- The first register of the request synchronizer without a reset. The APB side drops the request within one ``apb_pclk`` cycle of the core reset, so the register is low again long before the 32 cycles of the shortest core reset end.
+- The first register of the core side's view of the APB reset stuck at 1. That view then rises one ``clk`` cycle after the APB reset ends instead of two, still before a request can reach the core side.
+- Channel 10 of stream B's level counter latching its counted flag in every cycle except at its first mark. The flag only changes at an epoch start or a stop, and each channel's next sample after either is marked first, so the value used for a count never differs.

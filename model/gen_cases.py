@@ -22,8 +22,10 @@ PULSE_LENGTH = 40
 START_OPS = 60          # first access after the resets at cycle 0
 TAIL = 1000
 MASK = 0xFFFFFFFF
+COUNT_STAGES = (1, 8, 15)
 RUNS = ['sustained', 'phases', 'pps_missing', 'pps_displaced', 'beat_faults', 'drop', 'reset_core', 'reset_apb',
         'reset_bridge', 'apb']
+SIZED_RUNS = {'c12_split': 12}  # runs of a build with a channel count of their own
 
 
 def thresh_addr(stream, channel):
@@ -76,8 +78,10 @@ class Case:
             columns[4][cycle] = rng.randrange(16)
             columns[5][cycle] = rng.getrandbits(64)
 
-    def start_bank(self, cycle):
+    def start_bank(self, cycle, phase=None):
         self.bank_cycle = cycle
+        if phase is not None:
+            self.bank_phase = phase
 
     def send(self, until, pause=()):
         channels = self.channels
@@ -110,6 +114,14 @@ class Case:
             self.send(self.bank_cycle + 1)
             if self.beats and self.beats[-1] == (self.bank_cycle - 1, phase):
                 return self.bank_cycle - 1
+
+    def frame_phase(self):
+        channels = self.channels
+        for step in range(len(self.phase_cycle)):
+            phase = (self.bank_phase + 8 * step) % channels
+            if (channels - phase) % channels < 8:
+                return phase
+        raise ValueError(f'{self.name}: no bank frame starts in a beat')
 
     def send_frames(self, count):
         while len(self.frames) < count:
@@ -329,9 +341,61 @@ def run_phases(case):
         case.read(ADDR_SEQUENCE, at=case.epoch_frame(first, 2) + 100)
         case.read(ADDR_CTRL)
         case.read(ADDR_EVENTS0)
-        end = case.epoch_frame(first, 3)
-        case.stop_bank(end)
-        return end + TAIL
+        return lock_sweep(case, first, 3)
+
+
+def lock_sweep(case, first, epochs):
+    rng = case.rng
+    channels = case.channels
+    # Steps of 5 reach every phase, and every restart moves the bank frames to other lanes.
+    phases = [5 * step % channels for step in range(1, channels + 1)]
+    for stage, phase in enumerate(phases):
+        # shadow set and time for the next lock, then ENABLE cleared in mid-epoch
+        case.send_frames(first + epochs * FRAMES_PER_EPOCH + 1)
+        clear = case.epoch_frame(first, epochs) + 300
+        case.write(ADDR_SEC_LOAD, rng.getrandbits(32), at=clear - 300,
+                   comment=f'lock {stage}: next lock at phase {phase}')
+        case.thresholds(case.random_thresholds(4))
+        stop = stop_at_frame(case, clear)
+        case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT | CTRL_TIME_LOAD, at=stop + 30, exact=True)
+        restart = stop + 80
+        edge = restart + 120
+        if stage in COUNT_STAGES:
+            case.read(ADDR_COUNT_SECOND, comment=f'lock {stage}: counts of the second ended by ENABLE')
+            case.read_counts()
+            case.read(ADDR_COUNT_SECOND)
+            edge = case.apb_cursor + 60
+        case.start_bank(restart, phase)
+        case.send(edge)
+        case.pulse(edge, note=f'lock {stage}: first edge after the lock at phase {phase}')
+        case.send(edge + 8)
+        first = case.frame_at(edge)
+        epochs = 1
+
+    # last stop, then counts of its second
+    # The bank resumes at its own phase, so that every channel reaches its
+    # first sample after the stop before the counts are read.
+    case.send_frames(first + FRAMES_PER_EPOCH + 1)
+    stop = stop_at_frame(case, case.epoch_frame(first, 1) + 300)
+    case.start_bank(stop + 40)
+    case.send(stop + 400)
+    case.stop_bank(stop + 400)
+    case.read(ADDR_COUNT_SECOND, at=stop + 60, comment='counts of the last second, ended by ENABLE')
+    case.read_counts()
+    case.read(ADDR_COUNT_SECOND)
+    return case.apb_cursor + TAIL
+
+
+def stop_at_frame(case, cycle):
+    # The bank pauses while the write of ENABLE = 0 lands and then sends up to
+    # one frame start, where the block stops. The bank stays idle after it, so
+    # the next frame start of the old lock comes only when the bank resumes.
+    case.write(ADDR_CTRL, 0, at=cycle, exact=True, comment='ENABLE cleared while the bank pauses')
+    case.send(cycle - 4)
+    case.send(cycle + 24, pause=set(range(cycle - 4, cycle + 24)))
+    stop = case.send_to_phase(cycle + 24, case.frame_phase())
+    case.stop_bank(stop + 1)
+    return stop
 
 
 def run_pps_missing(case):
@@ -350,23 +414,24 @@ def run_pps_missing(case):
     case.send(edge + 5 * 1600 + 100)
     first = case.frame_at(edge)
     start = [case.epoch_frame(first, epoch) for epoch in range(6)]
-    case.read(ADDR_STATUS, at=start[2] + 40, comment='no 1PPS at the wrap: MISSING, counts of second S')
+    case.read(ADDR_STATUS, at=start[2] + 40, comment='no 1PPS at the wrap: MISSING')
     case.read(ADDR_EVENTS1)
     case.read(ADDR_SECONDS)
     case.read(ADDR_EPOCH)
-    case.read(ADDR_COUNT_SECOND)
-    case.read_counts(channels=[0, 1, case.channels - 1])
     case.write(ADDR_STATUS, 0x1)
     case.read(ADDR_STATUS)
     case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, comment='next start takes 74999 of second S+1')
     case.write(ADDR_EPOCH_LOAD, 74999)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    case.read(ADDR_COUNT_SECOND, comment='every count of second S')
+    case.read_counts()
+    case.read(ADDR_COUNT_SECOND)
     case.pulse(case.on_time(start[4]), note='on time for the second wrap')
     case.read(ADDR_STATUS, at=start[4] + 40, comment='on-time edge at the second wrap, counts go on')
     case.read(ADDR_EVENTS1)
     case.read(ADDR_SECONDS)
-    case.read(ADDR_COUNT_SECOND)
-    case.read_counts(channels=[0, 1, case.channels - 1])
+    case.read(ADDR_COUNT_SECOND, comment='every count of second S+1')
+    case.read_counts()
     case.read(ADDR_COUNT_SECOND)
     case.stop_bank(start[5])
     return start[5] + TAIL
@@ -511,8 +576,34 @@ def run_beat_faults(case):
     case.read_counts()
     case.read(ADDR_EVENTS1)
     case.read(ADDR_STATUS)
-    case.stop_bank(start[3])
-    return start[3] + TAIL
+
+    # persistent phase jump agreed by both streams: every later beat is a fault
+    jump = start[3] + 400
+    case.send(jump)
+    case.bank_phase = (case.bank_phase + 4) % channels
+    case.notes.append((jump, f'{jump}: both streams jump by four phases and stay there'))
+    gap = start[3] + 1100
+    case.send(gap + 150, pause=set(range(gap, gap + 150)))
+    case.read(ADDR_EVENTS1, at=gap + 10, exact=True, comment='faults counted up to the gap')
+    case.write(ADDR_STATUS, 0x8)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_STATUS, at=gap + 400, comment='faults again after the gap')
+
+    # ENABLE cleared and set, a lock at the new phase and a first edge
+    case.send_frames(first + 5 * FRAMES_PER_EPOCH + 400)
+    clear = case.epoch_frame(first, 5) + 300
+    case.write(ADDR_CTRL, 0, at=clear, exact=True, comment='ENABLE cleared and set to lock again')
+    case.write(ADDR_CTRL, CTRL_ENABLE, at=clear + 150, exact=True)
+    edge = clear + 400
+    case.pulse(edge, note='first edge after the new lock')
+    case.send(edge + 8)
+    again = case.frame_at(edge)
+    case.send_frames(again + FRAMES_PER_EPOCH + 1)
+    case.read(ADDR_STATUS, at=case.epoch_frame(again, 1) - 200)
+    case.read(ADDR_SEQUENCE)
+    end = case.epoch_frame(again, 1)
+    case.stop_bank(end)
+    return end + TAIL
 
 
 def run_drop(case):
@@ -750,6 +841,50 @@ def run_apb(case):
     return start[7] + TAIL
 
 
+def run_c12_split(case):
+    rng = case.rng
+    seconds = rng.getrandbits(32)
+    case.start_bank(16)
+    case.send(800)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='time 74998 loaded, thresholds committed at the start')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.thresholds(case.random_thresholds(8))
+    enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
+    edge = case.beat_with_phase(enable + 100, 8)
+    case.pulse(edge, note='first edge on a phase-8 beat, so every epoch starts in lane 4')
+    case.send(edge + 6 * 1600 + 100)
+    first = case.frame_at(edge)
+    if case.frames[first] != edge:
+        raise ValueError(f'{case.name}: no bank frame in the beat of the edge')
+    start = [case.epoch_frame(first, epoch) for epoch in range(6)]
+
+    # new sets applied at the starts of epoch 74999 and of the wrap
+    case.thresholds(case.random_thresholds(), at=start[0] + 40, comment='full set, applied by epoch 74999')
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[1] - 300)
+    case.thresholds(case.random_thresholds(), at=start[1] + 40, comment='full set, applied by the wrap')
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[2] - 300)
+    case.pulse(case.on_time(start[2]), note='on time for the wrap')
+
+    # second S ends at the wrap, then 74999 of S+1 is loaded for a second wrap
+    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, at=start[2] + 40, comment='next start takes 74999 of S+1')
+    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    case.read(ADDR_COUNT_SECOND, comment='every count of second S, which ended in lane 4')
+    case.read_counts()
+    case.read(ADDR_COUNT_SECOND)
+    case.pulse(case.on_time(start[4]), note='on time for the second wrap')
+    case.read(ADDR_COUNT_SECOND, at=start[4] + 40, comment='every count of second S+1, from lane 4 to lane 4')
+    case.read_counts()
+    case.read(ADDR_COUNT_SECOND)
+    case.read(ADDR_SECONDS)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_EVENTS1)
+    case.stop_bank(start[5])
+    return start[5] + TAIL
+
+
 def main():
     parser = argparse.ArgumentParser(description='Generate the Goulburn-FMT bench cases')
     parser.add_argument('--channels', type=int, default=16)
@@ -758,9 +893,10 @@ def main():
     parser.add_argument('--check', action='store_true', help='read the files back and check them with the model')
     args = parser.parse_args()
     failed = False
-    for name in args.only or RUNS:
+    for name in args.only or RUNS + list(SIZED_RUNS):
         begin = time.time()
-        case = Case(name, args.channels)
+        channels = SIZED_RUNS.get(name, args.channels)
+        case = Case(name, channels)
         try:
             length = globals()[f'run_{name}'](case)
             result, pins = finish(case, length, args.out)
@@ -774,7 +910,7 @@ def main():
         kinds = ''.join('M' if frame.kind == 'must' else 'm' for frame in result.frames)
         print(f'{name}: {length} cycles, frames {kinds}, {sizes}, {time.time() - begin:.1f} s')
         if args.check:
-            faults, _ = model.check_case(folder, args.channels)
+            faults, _ = model.check_case(folder, channels)
             for fault in faults:
                 print(f'{name}: {fault}')
             failed |= bool(faults)

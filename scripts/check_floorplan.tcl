@@ -1,0 +1,455 @@
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+proc pass {message} {
+    puts "ok:   $message"
+}
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $message
+    } else {
+        fail $message
+    }
+}
+
+foreach name {FLOW_CONFIG FLOORPLAN_ODB PLACED_ODB FLOW_SDC FLOW_LIBERTY} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL: $name is not set"
+        exit 1
+    }
+    foreach file $::env($name) {
+        if {![file exists $file]} {
+            puts "FAIL: $name names $file, which does not exist"
+            exit 1
+        }
+    }
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $config
+proc setting {key} {
+    global settings
+    if {![dict exists $settings $key]} {
+        fail "$key is not set in $::env(FLOW_CONFIG)"
+        return ""
+    }
+    return [dict get $settings $key]
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+check {[setting MIN_ROUTING_LAYER] in $signal_layers} \
+    "lowest routing layer [setting MIN_ROUTING_LAYER] is within Metal1 to Metal5"
+check {[setting MAX_ROUTING_LAYER] eq "Metal5"} \
+    "highest routing layer [setting MAX_ROUTING_LAYER] is Metal5"
+check {[setting FLOORPLAN_UTILIZATION] == 52} \
+    "floorplan utilization target [setting FLOORPLAN_UTILIZATION]% is 52%"
+check {[setting FLOORPLAN_ASPECT] == 5} "outline aspect target [setting FLOORPLAN_ASPECT] is 5"
+check {[setting SCAN_CHAINS] == 10} "scan chain target [setting SCAN_CHAINS] is 10"
+check {[setting GPL_TIMING_DRIVEN] == 0} "timing-driven placement is off with scan"
+
+# FLOORPLAN
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan [[$floorplan_db getChip] getBlock]
+set core [$floorplan getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+foreach inst [$floorplan getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+check {abs($utilization - [setting FLOORPLAN_UTILIZATION]) <= 1.0} \
+    [format "utilization at floorplan %.1f%% is within 1 point of %s%%" $utilization \
+        [setting FLOORPLAN_UTILIZATION]]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+check {abs($aspect / [setting FLOORPLAN_ASPECT] - 1.0) <= 0.02} \
+    [format "core outline %.1f x %.1f um has aspect %.2f" [expr {[$core dx] / 1e3}] \
+        [expr {[$core dy] / 1e3}] $aspect]
+
+# PLACED DESIGN
+read_db $::env(PLACED_ODB)
+foreach file $::env(FLOW_LIBERTY) {
+    read_liberty $file
+}
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+set middle [expr {($core_left + $core_right) / 2}]
+
+# NET TRACING
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+# Loads of a net, through buffers.
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[loads [$output getNet]]
+                }
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+proc ports_on {net} {
+    set found [$net getBTerms]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[ports_on [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                return [driver_of [[$inst findITerm A] getNet]]
+            }
+            return $inst
+        }
+    }
+    return ""
+}
+proc pins_of {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+check {[llength $macros] == 8} "[llength $macros] macros are placed"
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+        fail "no bank number in $name"
+        continue
+    }
+    set box [$inst getBBox]
+    set bank_x($bank) [$box xMin]
+    set bank_top($bank) [$box yMax]
+    set bank_bottom($bank) [$box yMin]
+    set orient [$inst getOrient]
+    set column [expr {$bank % 4}]
+    if {$bank >= 4} {
+        check {$orient eq "MX" && [$box yMin] == $core_bottom} \
+            "bank $bank is $orient in the lower row, flush with the south core edge"
+    } else {
+        check {$orient eq "R0" && [$box yMin] > $core_bottom} "bank $bank is $orient in the upper row"
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$column < 2} {
+        check {$centre < $middle} "bank $bank (stream A, column $column) lies in the west half"
+    } else {
+        check {$centre > $middle} "bank $bank (stream B, column $column) lies in the east half"
+    }
+    check {[$inst getPlacementStatus] in {FIRM LOCKED}} "bank $bank is fixed"
+}
+if {[array size bank_x] == 8} {
+    set channel [expr {($bank_bottom(0) - $bank_top(4)) / 1e3}]
+    check {$channel >= 60 && $channel <= 80} [format "inner channel is %.1f um" $channel]
+    for {set column 0} {$column < 3} {incr column} {
+        set master [[lindex $macros 0] getMaster]
+        set gap [expr {($bank_x([expr {$column + 1}]) - $bank_x($column) - [$master getWidth]) / 1e3}]
+        check {$gap >= 50 && $gap <= 80} [format "gap after column %d is %.1f um" $column $gap]
+        check {$bank_x($column) == $bank_x([expr {$column + 4}])} "column $column is aligned in both rows"
+    }
+}
+
+# KEEP-OUTS
+set soft 0
+set corner_density ""
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+    set box [$blockage getBBox]
+    if {[$blockage getMaxDensity] > 0 && [$box xMax] == $core_right && [$box yMin] == $core_bottom} {
+        set corner_density [$blockage getMaxDensity]
+        set corner_box $box
+    }
+}
+check {$soft >= 5} "$soft soft blockages cover the column gaps and the inner channel's mouths"
+if {$corner_density eq ""} {
+    fail "no partial blockage in the south-east corner"
+} else {
+    check {$corner_density <= 40 && [$corner_box getDX] >= 500000} \
+        "south-east strip of [expr {[$corner_box getDX] / 1000}] um is held to $corner_density% density"
+    set inside 0.0
+    set macro_inside 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set overlap_x [expr {min([$box xMax], [$corner_box xMax]) - max([$box xMin], [$corner_box xMin])}]
+        set overlap_y [expr {min([$box yMax], [$corner_box yMax]) - max([$box yMin], [$corner_box yMin])}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            if {[[$inst getMaster] isBlock]} {
+                incr macro_inside
+            }
+            set inside [expr {$inside + double($overlap_x) * $overlap_y}]
+        }
+    }
+    set density [expr {100.0 * $inside / ([$corner_box getDX] * double([$corner_box getDY]))}]
+    check {$macro_inside == 0} "no macro in the south-east strip"
+    check {$density <= $corner_density + 10} [format "south-east strip is %.0f%% full" $density]
+}
+
+# The cells at the frame stream ports (the output registers and the first
+# loads of fs_tready) must sit near the south-east corner, so that the base
+# and the revision B pins are both close.
+set near_corner {}
+foreach iterm [loads [[$block findBTerm fs_tready] getNet]] {
+    lappend near_corner [$iterm getInst]
+}
+foreach bterm [pins_of fs_t*] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [driver_of [$bterm getNet]]
+        if {$driver ne ""} {
+            lappend near_corner $driver
+        }
+    }
+}
+set far {}
+foreach inst $near_corner {
+    set box [$inst getBBox]
+    set distance [expr {max($core_right - [$box xMax], [$box yMin] - $core_bottom) / 1e3}]
+    if {$distance > 250} {
+        lappend far [format "%s (%.0f um)" [$inst getName] $distance]
+    }
+}
+check {[llength $near_corner] > 0 && [llength $far] == 0} \
+    "[llength $near_corner] frame stream port cells lie within 250 um of the south-east corner [lrange $far 0 2]"
+
+# PINS
+proc side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box xMin] == [$die xMin]} { return west }
+    return none
+}
+proc check_side {pattern wanted {low ""} {high ""}} {
+    set wrong {}
+    foreach bterm [pins_of $pattern] {
+        set box [$bterm getBBox]
+        set along [expr {[side $bterm] in {north south} ? [$box xMin] : [$box yMin]}]
+        if {[side $bterm] ne $wanted || ($low ne "" && $along < $low) || ($high ne "" && $along > $high)} {
+            lappend wrong [$bterm getName]
+        }
+    }
+    set count [llength [pins_of $pattern]]
+    check {$count > 0 && [llength $wrong] == 0} "$count pins $pattern on the $wanted edge [lrange $wrong 0 3]"
+}
+check_side pfb_a_* north $core_left $middle
+check_side pfb_b_* north $middle $core_right
+check_side clk north [expr {$middle - 0.05 * ($core_right - $core_left)}] \
+    [expr {$middle + 0.05 * ($core_right - $core_left)}]
+check_side tim_pps south $core_left [expr {[array size bank_x] ? $bank_x(4) : $middle}]
+check_side fs_* east $core_bottom [expr {($core_bottom + $core_top) / 2}]
+foreach pattern {apb_* rst_n scan_*} {
+    check_side $pattern west
+}
+foreach stream {a b} {
+    set previous -1
+    set ordered 1
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set bterm [$block findBTerm "pfb_${stream}_data\[$bit\]"]
+        if {$bterm eq "NULL"} {
+            set ordered 0
+            break
+        }
+        set x [[$bterm getBBox] xMin]
+        if {$x <= $previous} {
+            set ordered 0
+        }
+        set previous $x
+    }
+    check {$ordered} "stream $stream data pins run west to east in lane order"
+}
+
+# SUPPLY LAYERS
+set top_metal2 0
+set supply_pin_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                incr top_metal2
+            }
+        }
+    }
+}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "no supply pin $name"
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend supply_pin_layers [[$box getTechLayer] getName]
+        }
+    }
+}
+check {$top_metal2 == 0} "no supply shape on TopMetal2"
+check {[llength $supply_pin_layers] > 0 && [lsort -unique $supply_pin_layers] eq "TopMetal1"} \
+    "supply pins on [lsort -unique $supply_pin_layers]"
+
+# SCAN CHAINS
+foreach clock {apb_pclk clk} {
+    foreach inst [all_registers -clock $clock] {
+        set domain([[sta::sta_to_db_inst $inst] getName]) $clock
+    }
+}
+proc first_stage {inst} {
+    global domain
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    if {[regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+        return 1
+    }
+    set name [$driver getName]
+    return [expr {[info exists domain($name)] && $domain($name) ne $domain([$inst getName])}]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_loads {}
+foreach iterm [loads $scan_enable] {
+    lappend enable_loads [$iterm getInst]
+}
+set scan_flops {}
+set plain_flops {}
+set open_enables {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_sdf} $master]} {
+        lappend scan_flops $inst
+        if {[lsearch -exact $enable_loads $inst] < 0} {
+            lappend open_enables [$inst getName]
+        }
+    } elseif {[regexp {^sg13g2_df} $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+check {[llength $plain_flops] == 0} "every flop is a scan flop [lrange $plain_flops 0 3]"
+check {[llength $open_enables] == 0} "scan_en drives every SCE [lrange $open_enables 0 3]"
+
+set lengths {}
+set on_chain 0
+for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+        fail "no port scan_in\[$chain\]"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set previous ""
+    set ended ""
+    while {$ended eq ""} {
+        set next ""
+        foreach iterm [loads $net] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {$pin eq "SCD" || ([[$inst getMaster] getName] eq "sg13g2_dllrq_1" && $pin eq "D")} {
+                set next $inst
+            }
+        }
+        foreach bterm [ports_on $net] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                set ended $bterm
+            }
+        }
+        if {$ended ne "" || $next eq "" || $length > 100000} {
+            break
+        }
+        if {[[$next getMaster] getName] eq "sg13g2_dllrq_1"} {
+            set latch $next
+        } else {
+            if {$previous ne "" && $domain([$previous getName]) ne $domain([$next getName])} {
+                if {![info exists latch]} {
+                    fail "chain $chain passes from [$previous getName] to [$next getName] without a lockup latch"
+                }
+            }
+            unset -nocomplain latch
+            set previous $next
+            incr length
+            set seen([$next getName]) $chain
+        }
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    if {$ended eq ""} {
+        fail "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\] (stopped after $length flops)"
+        continue
+    }
+    if {$previous ne "" && [first_stage $previous]} {
+        fail "chain $chain ends on the synchronizer first stage [$previous getName]"
+    }
+    lappend lengths $length
+    incr on_chain $length
+}
+if {[llength $lengths]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    check {[llength $lengths] == [setting SCAN_CHAINS]} "[llength $lengths] chains traced from scan_in to scan_out"
+    check {$longest - $shortest <= 1} "chain lengths $shortest to $longest are within one flop"
+}
+check {$on_chain == [llength $scan_flops]} "$on_chain of [llength $scan_flops] scan flops are on a chain"
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,77 @@
+export DESIGN_NAME = goulburn_fmt
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# RUN CONTROL
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# DESIGN
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/goulburn_fmt_flow.sdc
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# LIBRARIES
+SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# SYNTHESIS
+# ABC_AREA selects the script that maps for delay. The default one gives
+# slower logic on this kit.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# FLOORPLAN
+# The outline is set in floorplan.tcl from the synthesized area, so no
+# CORE_UTILIZATION or DIE_AREA is given here.
+export FLOORPLAN_UTILIZATION = 60
+export FLOORPLAN_ASPECT = 5
+export FLOORPLAN_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+# Timing-driven global placement stays off, as in the scan flows that are
+# known to work on this kit. Setup is repaired after placement instead.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 9
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_TNS = 20
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/unit_report.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl

@@ -12,7 +12,7 @@ include scripts/checks.mk
 
 # FUNCTION
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # CI
 # The function checks and the flow to global placement run side by side,

@@ -432,7 +432,27 @@ Registers:
 Floorplan and clocking
 ----------------------
 
-The outline is 5:1, between the filter bank on the north edge and the timing block on the south edge, at a starting utilization of 52% with the macros counted. The plan's estimate is about 610,000 um2 of cells and 637,800 um2 of macros (eight of 416.64 x 191.34 um), a core of about 2.40 mm2 or 3,460 x 690 um. The first synthesis fixes the figures.
+The outline is 5:1, between the filter bank on the north edge and the timing block on the south edge, at a starting utilization of 52% with the macros counted. The floorplan script derives it from the synthesized netlist at every run, so the figures below are those of the placed run 7 in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells at synthesis, ``CHANNELS`` = 16
+     - 27,805, of which 8 macros and 1,993 buffers that the floorplan step removes (25,804 logic cells)
+   * - flip-flops and clock gates
+     - 7,721 and 100
+   * - cell area counted for the outline
+     - 672,638 um2 (flops at the area of their scan twins, one tie cell per load, no synthesis buffers)
+   * - macro area
+     - 637,759 um2 (eight of 416.64 x 191.34 um)
+   * - core at 52%
+     - 3,546.24 x 710.64 um (2.520 mm2, aspect 4.99), whole rows and sites
+   * - die
+     - 3,566.40 x 733.32 um (margin of 10 um rounded to sites and rows)
+
+The plan expected about 5,800 flops and 31,000 cells. The corner turns and level counters alone hold about 4,760 flops, and every unit is at full size, so the 7,721 flops are the design's own. ``CHANNELS`` is already at its largest accepted value of 16, and the count stays below 31,000 at 25,804 logic cells. We neither pad nor cut the function to reach the planned size.
 
 - The macros form two rows of four. The lower row (buffer 1) sits on the south core edge, mirrored (MX) so that its pins face north. The upper row (buffer 0) is unmirrored, with its pins facing south. The pins of all eight face one inner channel of about 70 um. Columns are about 60 um apart, so the array is about 1,850 x 453 um.
 - Columns 0 and 1 (stream A) lie under the west half of the north edge and columns 2 and 3 (stream B) under the east half, so each stream's words run south to its own banks.
@@ -440,4 +460,6 @@ The outline is 5:1, between the filter bank on the north edge and the timing blo
 - The level counters and the rest of each stream's corner turn go to the ends beside their stream: stream A's to the west end, stream B's to the northern part of the east end. The west end also holds the bridge, the register file and the epoch controller, and ``tim_pps`` enters on the south edge there.
 - The east end holds the frame packer and the output FIFO in its southern part. The output registers and the ``fs_tready`` register sit within about 200 um of the south-east corner, where no macro and no dense logic stands, so that both the base pins on the east edge and the revision B pins on the eastern 600 um of the south edge are near. The placement density there is kept low to leave room for the revision B buffers.
 - Each macro's capture register and its write data and address drivers sit in the inner channel at its pins. The macros' hold times at the slow corner (0.94 to 1.02 ns on A_ADDR at real clock slews, up to 1.38 ns in the tables) take about two delay cells a pin, about 700 in the channel.
+- The power grid has Metal1 rails along the rows, TopMetal1 straps north to south over the whole core as the block's power pins, and Metal5 straps east to west over the macros, which join the macros' Metal4 pins VDD!, VDDARRAY! and VSS!. Metal5 straps over the standard cells would run parallel to the Metal1 rails, and the grid generator could not join them (PDN-0179), so the TopMetal1 straps reach the rails through via stacks. Nothing is drawn on TopMetal2, which belongs to the chip.
+- In mode ``func`` the scan ports have a quarter of the clock period outside the block (2.08 ns, and 5 ns for ``scan_in[0]`` on ``apb_pclk``), since the 10 ns of mode ``shift`` do not fit an 8.33 ns period. ``scan_out`` is gated by ``scan_mode``, so it is low in functional operation.
 - ``clk`` enters at the middle of the north edge. Its tree has its own trunk along the long axis, with leaves of at most 8 sinks. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every corner, and the port registers within 500 ps of the mean arrival.

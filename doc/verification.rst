@@ -201,7 +201,7 @@ Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10
 
 The ten runs took 3.6 s of simulation together in the ``signoff`` run (its figure ``rtl_simulation_s``), against the 40 s allowed, and the whole bench check took about 18 s with the Verilator build.
 
-The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/``, which ``model/gen_cases.py`` always writes at 12 channels. It needs a build with ``+define+FMT_CHANNELS=12`` and is not in the bench list (see "What is not covered").
+The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/``, which ``model/gen_cases.py`` always writes at 12 channels. It needs a build with ``+define+FMT_CHANNELS=12``, so it is not in the bench list. ``make bench-c12`` builds the testbench at 12 channels and runs it in CI, and ``make bench-c12-bad`` shows that the same vectors fail on a 16-channel build (see "What is not covered").
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ The findings of the design review (Goulburn-FMT design review) map to the runs a
 What is not covered
 -------------------
 
-- ``c12_split`` is not run by ``signoff``. Listed as an ``[[extra_bench]]`` with ``defines = ["FMT_CHANNELS=12"]``, it passes in the coverage check, which builds the RTL from its sources with the define. The mutant check reads the RTL once through Yosys at 16 channels and builds the extra bench against that netlist, so the run fails there with no mutant on (frame 0 beat 2 shows ``CHANNELS`` 16 against 12) and the whole check fails. The run was made with a Verilator build of the RTL and the testbench with ``-DFMT_CHANNELS=12`` (see Results).
+- ``c12_split`` is not run by ``signoff``. Listed as an ``[[extra_bench]]`` with ``defines = ["FMT_CHANNELS=12"]``, it passes in the coverage check, which builds the RTL from its sources with the define. The mutant check reads the RTL once through Yosys at 16 channels and builds the extra bench against that netlist, so the run fails there with no mutant on (frame 0 beat 2 shows ``CHANNELS`` 16 against 12) and the whole check fails. The run is therefore made by ``scripts/bench_c12.sh``, a Verilator build of the RTL and the testbench with ``-DFMT_CHANNELS=12`` that passes only when the run's last line is ``BENCH PASS``. It counts for neither coverage nor mutants.
 - At 16 channels an epoch starts inside a beat only after a lock at a phase that is not a multiple of 8, which only the lock sweep of ``phases`` and the last lock of ``beat_faults`` produce.
 - ``LOCKED``, ``BAD_BEAT`` and the fault count are not read between a clear of ``ENABLE`` and the next lock, apart from the sticky bit that faults had set before the clear. In the RTL, ``RUNNING`` clears at the bank frame where the block stops but ``LOCKED`` clears only at the next frame start of the old lock, and beats up to that one are still judged against the old lock. With the bank idle after the stop, ``STATUS`` reads 0x200 (``LOCKED``) where the model expects 0, and when the bank resumes at another phase with ``ENABLE`` set again, two beats are counted as faults and set ``BAD_BEAT``, where the model counts none. The specification says that ``LOCKED`` clears at the bank frame where the clear takes effect, and the runs leave these reads out until that is decided.
 - Scan is never enabled, so ``scan_mode``, ``scan_en`` and the bypass of the reset synchronizers are not exercised here.

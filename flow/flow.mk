@@ -1,11 +1,16 @@
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/goulburn_fmt/base
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
+# The platform sets FILL_CONFIG with a plain '=', so only the command line
+# overrides it.
+FLOW_FILL_CONFIG = $(FLOW_WORK)/fill_without_topmetal2.json
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+    FILL_CONFIG=$(FLOW_FILL_CONFIG)
 FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-image cts route early check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-image cts route gds route-image signoff early check-floorplan \
+	check-floorplan-bad
 
 # STAGES
 synth:
@@ -21,9 +26,41 @@ place-image: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_WORK)/units.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/unit_image.tcl
 
-cts route:
-	@echo "$@: the clock tree and routing steps are not set up yet" >&2
-	@exit 1
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds: $(FLOW_FILL_CONFIG)
+	$(ORFS) finish
+
+# FILL RULES
+# TopMetal2 belongs to the chip, so its entry is dropped from the platform's
+# rules.
+$(FLOW_FILL_CONFIG): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	@mkdir -p $(dir $@)
+	python3 -c "import json, sys; rules = json.load(open(sys.argv[1])); \
+	    del rules['layers']['TopMetal2']; json.dump(rules, open(sys.argv[2], 'w'), indent=4)" $< $@
+
+route-image: gds
+	klayout -zz -r flow/route_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	    -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd png=$(FLOW_WORK)/route_layout.png -rd width=1800 -rd height=400
+
+# SIGN-OFF
+# The whole build from a clean checkout, then signoff and the project's own
+# checks. Every step runs even after a miss, and the target fails if any
+# failed. It takes hours, so it stays out of CI.
+signoff:
+	rm -rf $(FLOW_WORK)
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/goulburn_fmt || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-bad || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 # CHECKS
 early: place
@@ -44,3 +81,7 @@ check-floorplan-bad: place
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad input, as it must"; \
 	fi
+
+# Placement density by region of the floorplan (design review R3)
+region-density: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/region_density.tcl

@@ -26,7 +26,7 @@ The block plan was reviewed before design work by working concrete cases through
      - The north band of about 383,000 um2 was to hold about 20,700 cells, 87% or more of its area against 52% overall.
      - serious
      - The level counters and their snapshots move to the end regions beside their streams, and the corner-turn words are split between the band and the ends. The band is sized from its own cell area.
-     - trial placement with the density by region, recorded in ``runs/``
+     - trial placement with the density by region (``make region-density``): north band 56.9%, recorded in ``runs/place_region_density.rst``
    * - R4
      - ``rst_n`` falling just after the APB side's first acknowledge stage had taken the acknowledge cleared the read-data hold, yet the transfer completed with ``apb_pslverr`` low and ``apb_prdata`` = 0.
      - serious

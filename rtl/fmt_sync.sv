@@ -1,4 +1,4 @@
-// Two-register synchronizer for a level that crosses into the clk domain.
+// Two-register synchronizer for a level from another clock domain.
 module fmt_sync #(
   parameter int WIDTH = 1
 ) (

@@ -463,3 +463,24 @@ The plan expected about 5,800 flops and 31,000 cells. The corner turns and level
 - The power grid has Metal1 rails along the rows, TopMetal1 straps north to south over the whole core as the block's power pins, and Metal5 straps east to west over the macros, which join the macros' Metal4 pins VDD!, VDDARRAY! and VSS!. Metal5 straps over the standard cells would run parallel to the Metal1 rails, and the grid generator could not join them (PDN-0179), so the TopMetal1 straps reach the rails through via stacks. Nothing is drawn on TopMetal2, which belongs to the chip.
 - In mode ``func`` the scan ports have a quarter of the clock period outside the block (2.08 ns, and 5 ns for ``scan_in[0]`` on ``apb_pclk``), since the 10 ns of mode ``shift`` do not fit an 8.33 ns period. ``scan_out`` is gated by ``scan_mode``, so it is low in functional operation.
 - ``clk`` enters at the middle of the north edge. Its tree has its own trunk along the long axis, with leaves of at most 8 sinks. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every corner, and the port registers within 500 ps of the mean arrival.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b7cc79, whose RTL is that of commit 5ec1611 with one comment corrected. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``CHANNELS``
+     - 16
+   * - cells at synthesis
+     - 27,805 (25,804 logic cells, 1,993 synthesis buffers, 8 macros)
+   * - cell area at synthesis
+     - 561,490 um2 of standard cells and 637,759 um2 of macros (1,199,249 um2)
+   * - outline at 52%
+     - core 3,546.24 x 710.64 um (2.520 mm2), die 3,566.40 x 733.32 um (2.615 mm2)
+
+The figures are those of the flow's synthesis and floorplan of this RTL (``build/flow``, the run that the routed layout starts from).

@@ -20,6 +20,10 @@ Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back e
 
 The placed figures come from the flow's own timing before the clock tree. Setup and hold at every corner, insertion delay, skew, IR drop, DRC and LVS are judged on the routed layout, which is not yet complete (see Status).
 
+## RTL freeze
+
+The RTL is frozen at commit 0b7cc79 (the RTL of 5ec1611 with one comment corrected), with ``CHANNELS`` = 16, 27,805 cells at synthesis (25,804 logic cells), 561,490 um2 of standard cells and 637,759 um2 of macros, and a core of 3,546.24 x 710.64 um (2.520 mm2) in a die of 3,566.40 x 733.32 um (2.615 mm2) at 52%. From here an RTL change needs a reason from a report, a review or a failing test.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/goulburn_fmt.toml` signs the block off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.

@@ -36,6 +36,11 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis; the RTL ties scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte address bits are ignored as the interface states"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 0 passes from the apb_pclk flops to the clk flops"
@@ -48,7 +53,7 @@ reason = "bridge handshake levels, each through a two-flop fmt_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.addr_hold", "u_apb_bridge.wdata_hold", "u_apb_bridge.write_hold",
+from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_apb_bridge.req_write",
         "u_apb_bridge.rdata_hold", "u_apb_bridge.error_hold"]
 reason = "held for the whole access and read only after the synchronized request or acknowledge"
 

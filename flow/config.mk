@@ -66,8 +66,16 @@ export PLACE_REPAIR_TNS = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/unit_report.tcl
 
 # CLOCK TREE
+# clock_tree.tcl builds the trunk and hands the leaves to the tree builder.
+# Timing is repaired in clock_tree_repair.tcl, after the SDC is read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 150
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_MEMORY_STAGES = 6
+export CLOCK_SPREAD = 0.5
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
@@ -75,3 +83,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# FINISHING
+# Fill cells without decap cells. The platform's metal fill rules include
+# TopMetal2, which belongs to the chip, so flow.mk passes a copy without it
+# on make's command line. USE_FILL stays off, so no metal fill is drawn yet.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

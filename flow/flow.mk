@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-image cts route gds route-image signoff early check-floorplan \
+.PHONY: synth floorplan place place-image cts route eco gds route-image signoff early check-floorplan \
 	check-floorplan-bad
 
 # STAGES
@@ -32,7 +32,22 @@ cts:
 route:
 	$(ORFS) route
 
-gds: $(FLOW_FILL_CONFIG)
+# ECO
+# One more round of slew and setup repair on the routed database with
+# extracted parasitics (flow/eco.tcl). It replaces 5_2_route.odb, whose
+# first version is kept, so that the fill and finishing steps follow.
+ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
+
+eco: $(ECO_DONE)
+
+$(ECO_DONE):
+	$(MAKE) route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+gds: $(FLOW_FILL_CONFIG) $(ECO_DONE)
 	$(ORFS) finish
 
 # FILL RULES

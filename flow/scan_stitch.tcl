@@ -120,6 +120,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # STITCHING
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
+set gate_master [$db findMaster sg13g2_and2_1]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous ""
@@ -153,11 +155,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous $inst
     }
 
-    # The RTL ties scan_out low. Move the port onto the last flop's output;
-    # the tie and any buffer behind it are swept below.
+    # The RTL ties scan_out low. The port now takes the last flop's output
+    # through an AND with scan_mode, so that it stays 0 in functional mode,
+    # where that flop can be unknown after reset. The tie and any buffer
+    # behind the old net are swept below.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_x"]
+    [$gate findITerm A] connect [output_net $previous]
+    [$gate findITerm B] connect $scan_mode
+    [$gate findITerm X] connect $gate_net
+    lassign [location $previous] x y
+    $gate setLocation [expr {int($x * 1e3)}] [expr {int($y * 1e3)}]
+    $gate setPlacementStatus PLACED
     set port [$block findBTerm "scan_out\[$chain\]"]
     $port disconnect
-    $port connect [output_net $previous]
+    $port connect $gate_net
 }
 eliminate_dead_logic
 

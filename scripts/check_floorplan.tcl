@@ -115,11 +115,38 @@ proc loads {net} {
     }
     return $found
 }
+# Whether a net comes from the port, through buffers.
+proc from_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+            return [from_port [[[$iterm getInst] findITerm A] getNet] $name]
+        }
+    }
+    return 0
+}
+# The AND with scan_mode at each scan_out passes the chain in shift mode.
+proc is_scan_out_gate {inst} {
+    if {[[$inst getMaster] getName] ne "sg13g2_and2_1"} {
+        return 0
+    }
+    foreach pin {A B} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [from_port $net scan_mode]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc ports_on {net} {
     set found [$net getBTerms]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_scan_out_gate $inst])} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[ports_on [$output getNet]]
@@ -408,6 +435,10 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
             if {[$bterm getName] eq "scan_out\[$chain\]"} {
                 set ended $bterm
             }
+        }
+        if {$ended ne ""} {
+            set driver [driver_of [$ended getNet]]
+            check {$driver ne "" && [is_scan_out_gate $driver]} "scan_out\[$chain\] is gated by scan_mode"
         }
         if {$ended ne "" || $next eq "" || $length > 100000} {
             break

@@ -1,0 +1,197 @@
+# CORE CLOCK TRUNK
+# clk enters at the middle of the north edge and its farthest sinks lie about
+# 2,400 um away, too far for a tree of small buffers within the insertion
+# limit. A trunk of sg13g2_buf_16 along the long axis splits it twice, into
+# four taps at the centres of the quarters. The reorder memory gets a tap of
+# its own in the inner channel, so that the macros' A_CLK, their capture
+# registers and the address and data registers there hang on one branch. The
+# tree builder then builds the leaves below the taps only, because any net
+# that is not named in -clk_nets is left as it is.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / 1e3}]
+set core_right [expr {[$core xMax] / 1e3}]
+set core_width [expr {$core_right - $core_left}]
+set ::trunk_master [$db findMaster sg13g2_buf_16]
+
+proc trunk_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x * 1e3)}] [expr {round($y * 1e3)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [expr {([$box yMin] + [$box yMax]) / 2e3}]]
+}
+
+# Inner channel and macro rows
+set lefts {}
+set rights {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend lefts [expr {[$box xMin] / 1e3}]
+    lappend rights [expr {[$box xMax] / 1e3}]
+    if {[$inst getOrient] eq "MX"} {
+        set channel_bottom [expr {[$box yMax] / 1e3}]
+    } else {
+        set channel_top [expr {[$box yMin] / 1e3}]
+        set array_top [expr {[$box yMax] / 1e3}]
+    }
+}
+set array_left [tcl::mathfunc::min {*}$lefts]
+set array_right [tcl::mathfunc::max {*}$rights]
+
+# TRUNK
+# Just above the upper macro row, on the north band's southern edge.
+set clock_net [[$block findBTerm clk] getNet]
+set pin [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2e3}]
+set trunk_y [expr {$array_top + 25.0}]
+set root [trunk_buffer clk_trunk_root $pin_x [expr {[$core yMax] / 1e3 - 10.0}] $clock_net]
+
+# The root buffer takes every sink off the port net below, so the port
+# drives one pin.
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ne [$block findInst clk_trunk_root]} {
+        lappend sinks $iterm
+    }
+}
+
+set halves {}
+foreach {side share} {west 0.25 east 0.75} {
+    lappend halves [trunk_buffer clk_trunk_$side [expr {$core_left + $share * $core_width}] $trunk_y $root]
+}
+set taps {}
+foreach quarter {0 1 2 3} {
+    set half [lindex $halves [expr {$quarter / 2}]]
+    set x [expr {$core_left + ($quarter + 0.5) * $core_width / 4}]
+    lappend taps [trunk_buffer clk_tap_$quarter $x $trunk_y $half]
+}
+
+# The memory branch lies much nearer the root than the quarters, so it gets
+# extra stages on its way down to the channel to arrive with them. The tree
+# builder puts the macros on a shallow part of the branch of their own, so
+# A_CLK rises about 0.2 ns ahead of the capture registers at the slow corner.
+# That is the only macro clock skew, and it leaves the read path from A_DOUT
+# that much more time.
+set memory_x [expr {($array_left + $array_right) / 2}]
+set memory_y [expr {($channel_bottom + $channel_top) / 2}]
+set memory_net $root
+for {set stage 0} {$stage < $::env(CLOCK_MEMORY_STAGES)} {incr stage} {
+    set memory_net [trunk_buffer clk_memory_stage_$stage $memory_x $trunk_y $memory_net]
+}
+set memory_tap [trunk_buffer clk_tap_memory $memory_x $memory_y $memory_net]
+
+# SINKS TO TAPS
+set counts [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [centre $inst] x y
+    set quarter [expr {min(3, max(0, int(4 * ($x - $core_left) / $core_width)))}]
+    if {[[$inst getMaster] isBlock] ||
+        ($x > $array_left && $x < $array_right && $y > $channel_bottom && $y < $channel_top)} {
+        set tap $memory_tap
+    } else {
+        set tap [lindex $taps $quarter]
+    }
+    $iterm disconnect
+    $iterm connect $tap
+    dict incr counts [$tap getName]
+}
+dict for {name count} $counts {
+    puts "Clock trunk: $name drives $count sinks"
+}
+
+# GATED BRANCHES
+# The tree builder gave each gated net three levels below its gate, so that
+# the gated flops came 0.85 ns after the gate and the gate's enable lost that
+# much setup against flops of the same arrival. Each gated net gets two
+# levels instead: a strong buffer at the gate, which sg13g2_slgcp_1 is too
+# weak to spread (1.2 ns of slew was seen), and a buffer for every group of
+# at most 8 flops (the kit's fanout limit) along x.
+set leaf_master [$db findMaster sg13g2_buf_8]
+set gated_buffers 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    incr gates
+    set gate_net [[$inst findITerm GCLK] getNet]
+    lassign [centre $inst] x y
+    set gated [trunk_buffer clk_gate_$gates $x $y $gate_net]
+    set moved {}
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne [$block findInst clk_gate_$gates]} {
+            lappend moved $iterm
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    set keyed {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend keyed [list [lindex [centre [$iterm getInst]] 0] $iterm]
+        }
+    }
+    if {[llength $keyed] <= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+    }
+    set loads [lsort -real -index 0 $keyed]
+    set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name clk_gated_$gated_buffers
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set leaf [odb::dbNet_create $block ${name}_clk]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $leaf
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            lassign [centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        $buffer setLocation [expr {round($sum_x / [llength $members] * 1e3)}] \
+            [expr {round($sum_y / [llength $members] * 1e3)}]
+        $buffer setPlacementStatus PLACED
+        incr gated_buffers
+    }
+}
+puts "Clock trunk: $gated_buffers buffers below the clock gates"
+
+# LEAVES
+set leaf_nets [concat $taps [list $memory_tap [[$block findBTerm apb_pclk] getNet]]]
+set leaf_names {}
+foreach net $leaf_nets {
+    lappend leaf_names [$net getName]
+}
+puts "Clock trunk: [llength $leaf_names] nets left to the tree builder"
+
+# CTS_ARGS replaces the flow's own arguments, so the cluster size, which the
+# kit's fanout limit of 8 binds, and the buffer distance are repeated here.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -buf_list $::env(CTS_BUF_LIST) \
+    -clk_nets [join $leaf_names " "]]

@@ -164,3 +164,15 @@ Project checks
      - 0.231 ns
      - 0.293 ns
      - 0.019 ns
+
+After the run
+-------------
+
+The run was stopped at the end of the session's flow work, with ``drc`` still in its extra rule sets 0 and 4, so ``drc``, ``goals``, ``record``, ``levels`` and ``faults`` have no verdict from it. DRC therefore stands open in ``signoff/pending``.
+
+The two configuration faults were mended in ``signoff/goulburn_fmt.toml`` (the bridge's hold names as the netlist has them, and an ``[[allow]]`` for ``apb_paddr[1:0]``). ``signoff run signoff/goulburn_fmt.toml --only structure,crossings`` on the same layout then read:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  crossings    7 of 7 items passed, 48 s

@@ -2,7 +2,7 @@
 
 Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of a polyphase filter bank, requantizes every channel sample to 2 bits against a threshold of its own, corner-turns 800-sample epochs into a double-buffered reorder memory of eight 512 x 32 SRAMs and sends each epoch, aligned to the station's 1PPS, as one 6,432-byte frame on a 64-bit AXI4-Stream. It is one flat block in IHP SG13G2 at 120 MHz, with APB access to thresholds, header fields and level counts.
 
-![Placed layout, units in colour](runs/place_units.png)
+![Routed layout, run 12](runs/route_layout.png)
 
 ## Targets and results
 
@@ -17,8 +17,18 @@ Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back e
 | outline | 5:1 | 3,546.24 x 710.64 um core (4.99:1) | placed run 7, c448a02 |
 | placed setup slack, slow corner, scan and OCV in | -0.42 ns or better | -0.36 ns (TNS -0.80 ns) | placed run 7, c448a02 |
 | scan chains | ten, equal within one flop | 10 chains of 772 to 773 flops | placed run 7, c448a02 |
+| setup slack at sign-off, every mode and corner | 0 ns or better | -1.948 ns at func slow on routed run 12 (75 endpoints); -0.622 ns (34 endpoints) after the ECO of run 13; met at typical and fast and in shift | `signoff run` in full (run 12) and `--only slack,electrical` (run 13), e1aebb0 |
+| hold slack, every mode and corner | 0 ns or better | +0.024 ns (func fast, run 12), +0.043 ns after the ECO | same runs |
+| clock insertion delay, `clk` | at most 2.7 ns | 2.186 ns slow, 1.397 ns typical, 0.914 ns fast | `make checks` on run 12, e1aebb0 |
+| clock skew, `clk` | at most 0.6 ns | 0.507 ns slow, 0.309 ns typical, 0.231 ns fast | `make checks` on run 12, e1aebb0 |
+| static IR drop | 3% per rail | 0.11% on VDD, 0.13% on VSS | `signoff` ir on run 12, e1aebb0 |
+| slew, capacitance | Liberty's limits | 98 slew and 58 capacitance misses on run 12; 10 slew misses (macro A_ADDR) and 11 capacitance misses (capture registers) at the slow corner after the ECO | `signoff` electrical, runs 12 and 13 |
+| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | `signoff` on run 12, e1aebb0 |
+| DRC | clean | not judged: 5 of the 7 rule sets held no marker when the run was stopped | `signoff` on run 12 |
+| TopMetal2 | no shape | 0 shapes | `make checks` on run 12 |
+| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass | `make checks` on run 12 |
 
-The placed figures come from the flow's own timing before the clock tree. Setup and hold at every corner, insertion delay, skew, IR drop, DRC and LVS are judged on the routed layout, which is not yet complete (see Status).
+The placed figures come from the flow's own timing before the clock tree. Everything after the placed rows is judged on the routed layout, whose records are in `runs/`.
 
 ## RTL freeze
 
@@ -32,7 +42,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 - `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), and the 12-channel run. `.ci/run` calls it.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model.
-- `make synth`, `make floorplan`, `make place` run the flow's stages into `build/flow`.
+- `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`. `make signoff` rebuilds everything from a clean `build/flow` to GDS and runs `signoff run signoff/goulburn_fmt.toml` in full and the project's own checks; it takes hours and runs outside CI.
 - `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2), and `make checks-bad` shows each one failing on its bad input.
 
 ## Documents
@@ -45,8 +55,10 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL at 16 channels, the testbench with mutants and coverage in CI, and the placed, scan-inserted layout within 5% of the period at the slow corner.
+Closed: the specification, the reference model, the full RTL at 16 channels, the testbench with mutants and coverage in CI, the placed, scan-inserted layout within 5% of the period at the slow corner, and a first routed layout with its GDS, the clock tree within its insertion and skew limits, and one full sign-off run.
 
-Open: the clock tree, routing, GDS and the first full sign-off run. The block is not signed off.
+Open, each with its figure in `signoff/pending`: setup at the slow corner in func, slew and capacitance, and DRC, which the first run did not finish. `make signoff` has not yet been run end to end from a clean checkout. The block is not signed off.
+
+The locked limits plan `cells = 62000`, twice the requirements' planned 31,000. Nothing fails under it, and it stands as the project row `locked_limits_cells` in `signoff/pending`.
 
 Two function checks are known to stand outside `signoff`: the 12-channel run, because the mutant check builds the RTL at 16 channels whatever an extra bench defines, and the four-state check, because Verilator has two states.

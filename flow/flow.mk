@@ -88,10 +88,16 @@ CHECK_FLOORPLAN = FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLO
 check-floorplan: place
 	FLOW_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN)
 
-# The settings in tests/cases/floorplan_bad.mk break the targets, so the check
+# tests/cases/floorplan_bad.sed turns the flow's settings into ones that break
+# the targets (utilization, chain count, top routing layer), so the check
 # must fail on them.
+BAD_CONFIG = build/checks/floorplan_bad.mk
+
 check-floorplan-bad: place
-	@if FLOW_CONFIG=$(CURDIR)/tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN); then \
+	@mkdir -p $(dir $(BAD_CONFIG))
+	sed -f tests/cases/floorplan_bad.sed $(FLOW_CONFIG) > $(BAD_CONFIG)
+	@if cmp -s $(FLOW_CONFIG) $(BAD_CONFIG); then echo "check-floorplan-bad: the bad settings were not made" >&2; exit 1; fi
+	@if FLOW_CONFIG=$(CURDIR)/$(BAD_CONFIG) $(CHECK_FLOORPLAN); then \
 	    echo "check-floorplan-bad: the check passed a bad input" >&2; exit 1; \
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad input, as it must"; \

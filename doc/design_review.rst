@@ -81,4 +81,4 @@ The block plan was reviewed before design work by working concrete cases through
      - At 12 channels an epoch can start at lane 4, so one beat carries the last samples of epoch n for channels 8 to 11 and the first of epoch n + 1 for channels 0 to 3. Copying all thresholds, or taking all count snapshots, at one instant put samples under the wrong set or in the wrong second.
      - serious
      - Each beat carries the frame split and an epoch mark for each side of it. Each channel switches its threshold and takes its count snapshot at its own first sample of the new epoch, from one committed set.
-     - run ``c12_split`` of a 12-channel build: threshold sets applied at epoch starts in lane 4, and every count read after seconds that start and end in lane 4, compared with the model
+     - run ``c12_split`` of a 12-channel build: threshold sets applied at epoch starts in lane 4, and every count read after seconds that start and end in lane 4, compared with the model (``make bench-c12``, outside signoff)

@@ -42,10 +42,19 @@ foreach net [$block getNets] {
 
 # REPAIR
 # The margins stand for the 12% more capacitance of the slow corner's
-# extraction at sign-off.
+# extraction at sign-off. ECO_DESIGN_MARGIN and ECO_SETUP_MARGIN set them
+# for a further round on an already repaired database.
+set design_margin 20
+set setup_margin 0.1
+if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
+    set design_margin $::env(ECO_DESIGN_MARGIN)
+}
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+repair_design -slew_margin $design_margin -cap_margin $design_margin -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose

@@ -12,3 +12,4 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 11,clock tree,-0.02,-0.02,0.05,,,1451481 (57.6%),gates back on the quarter taps with two-level gated branches; skew 0.47 ns slow and 0.36 ns fast; 1171 delay cells
 12,routed,-1.948,-38.48,0.024,0,0,1453071 (58%),sign-off slow corner figures; global route read +0.10 ns and the flow's final report -1.25 ns; 98 slew and 58 capacitance misses; 0 antenna; first full sign-off run
 13,routed (ECO),-0.622,-5.58,0.043,0,0,1453950 (57.7%),ECO on the routed database with extracted parasitics (64 buffers and 31 diodes); sign-off slow corner (slack and electrical only); flow's final report -0.070 ns; 10 slew and 11 capacitance misses left
+14,routed (ECO round 2; not adopted),-1.068,-6.53,0.044,0,0,,second repair round with 40% and 0.7 ns margins on a copy of run 13; 2 slew and 12 capacitance misses; worst path moved to the read issue loop (active to macro A_MEN)

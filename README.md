@@ -57,7 +57,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 Closed: the specification, the reference model, the full RTL at 16 channels, the testbench with mutants and coverage in CI, the placed, scan-inserted layout within 5% of the period at the slow corner, and a first routed layout with its GDS, the clock tree within its insertion and skew limits, and one full sign-off run.
 
-Open, each with its figure in `signoff/pending`: setup at the slow corner in func, slew and capacitance, and DRC, which the first run did not finish. `make signoff` has not yet been run end to end from a clean checkout. The block is not signed off.
+Open, each with its figure in `signoff/pending`: setup at the slow corner in func, slew and capacitance, and DRC, which the first run did not finish. A second repair round with larger margins (run 14) cut the electrical misses but moved the worst setup path onto the read issue loop at -1.068 ns, so it was not adopted. `make signoff` has not yet been run end to end from a clean checkout. The block is not signed off.
 
 The locked limits plan `cells = 62000`, twice the requirements' planned 31,000. Nothing fails under it, and it stands as the project row `locked_limits_cells` in `signoff/pending`.
 

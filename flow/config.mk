@@ -27,6 +27,8 @@ export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
+# Wire estimates with sign-off's capacitance scale at each corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # SYNTHESIS
 # ABC_AREA selects the script that maps for delay. The default one gives
@@ -77,6 +79,11 @@ export CLOCK_SPREAD = 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Run 12 lost 1.35 ns of setup from global to detailed routing on long nets
+# (+0.10 ns at global route, -1.25 ns extracted, nominal RC). The ECO takes
+# the rest, from a layout repaired with this margin at the tree and at
+# global route.
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -12,8 +12,14 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
-# Written by eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# Written by eco_extract.tcl, one file for each corner with sign-off's
+# capacitance scale. The placement estimate comes first, so that the nets
+# that the repair adds or changes are estimated (with layer_rc.tcl's scaled
+# values) rather than timed without wires (EST-0027 in run 13).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+}
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min
@@ -41,9 +47,10 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The margins stand for the 12% more capacitance of the slow corner's
-# extraction at sign-off. ECO_DESIGN_MARGIN and ECO_SETUP_MARGIN set them
-# for a further round on an already repaired database.
+# The parasitics are sign-off's already, so the margins stand only for the
+# wires that the router draws again for the nets that the repair changes.
+# ECO_DESIGN_MARGIN and ECO_SETUP_MARGIN set them for a further round on an
+# already repaired database.
 set design_margin 20
 set setup_margin 0.1
 if {[info exists ::env(ECO_DESIGN_MARGIN)]} {

@@ -10,7 +10,7 @@ FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: synth floorplan place place-image cts route eco gds route-image signoff early check-floorplan \
-	check-floorplan-bad
+	check-floorplan-bad check-routed check-routed-bad
 
 # STAGES
 synth:
@@ -66,15 +66,19 @@ route-image: gds
 # SIGN-OFF
 # The whole build from a clean checkout, then signoff and the project's own
 # checks. Every step runs even after a miss, and the target fails if any
-# failed. It takes hours, so it stays out of CI.
+# failed. It takes hours, so it stays out of CI. SIGNOFF_ARGS=--record
+# writes runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/goulburn_fmt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/goulburn_fmt $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-routed || status=1; \
+	$(MAKE) check-routed-bad || status=1; \
 	exit $$status
 
 # CHECKS
@@ -102,6 +106,25 @@ check-floorplan-bad: place
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad input, as it must"; \
 	fi
+
+# The same check with the routed database as well (make signoff). Its bad
+# input lowers the highest routing layer to Metal4 in a copy of the
+# settings, and the routed part must then fail on the Metal5 wires.
+ROUTED_BAD_CONFIG = build/checks/routed_bad.mk
+
+check-routed:
+	FLOW_CONFIG=$(FLOW_CONFIG) ROUTED_ODB=$(FINAL_ODB) $(CHECK_FLOORPLAN)
+
+check-routed-bad:
+	@mkdir -p $(dir $(ROUTED_BAD_CONFIG))
+	sed -f tests/cases/routed_bad.sed $(FLOW_CONFIG) > $(ROUTED_BAD_CONFIG)
+	@if cmp -s $(FLOW_CONFIG) $(ROUTED_BAD_CONFIG); then echo "check-routed-bad: the bad settings were not made" >&2; exit 1; fi
+	@FLOW_CONFIG=$(CURDIR)/$(ROUTED_BAD_CONFIG) ROUTED_ODB=$(FINAL_ODB) $(CHECK_FLOORPLAN) > build/checks/routed_bad.log 2>&1; \
+	status=$$?; cat build/checks/routed_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-routed-bad: the check passed a bad input" >&2; exit 1; fi; \
+	if ! grep -q '^FAIL: signal wires lie on Metal1 to Metal4' build/checks/routed_bad.log; then \
+	    echo "check-routed-bad: the routed layer check did not fail" >&2; exit 1; fi; \
+	echo "check-routed-bad: the routed layer check failed on the bad input, as it must"
 
 # Placement density by region of the floorplan (design review R3)
 region-density: place

@@ -479,6 +479,82 @@ if {[llength $lengths]} {
 }
 check {$on_chain == [llength $scan_flops]} "$on_chain of [llength $scan_flops] scan flops are on a chain"
 
+# ROUTED DESIGN
+# With ROUTED_ODB set, the routed database is read too: every signal wire
+# lies on Metal1 (pin access) up to the highest routing layer of the
+# settings, nothing of the design is drawn on TopMetal2, and every signal
+# net with two or more pins has wires.
+if {[info exists ::env(ROUTED_ODB)]} {
+    if {![file exists $::env(ROUTED_ODB)]} {
+        fail "ROUTED_ODB names $::env(ROUTED_ODB), which does not exist"
+    } else {
+        set routed_db [odb::dbDatabase_create]
+        odb::read_db $routed_db $::env(ROUTED_ODB)
+        set routed [[$routed_db getChip] getBlock]
+        set tech [$routed_db getTech]
+        set top_name [setting MAX_ROUTING_LAYER]
+        set top_layer [$tech findLayer $top_name]
+        set metal1 [$tech findLayer Metal1]
+        if {$top_layer eq "NULL"} {
+            fail "highest routing layer $top_name is not a layer of the technology"
+        } else {
+            set lowest [$metal1 getRoutingLevel]
+            set highest [$top_layer getRoutingLevel]
+            set outside {}
+            set unrouted {}
+            set routed_nets 0
+            array set on_layer {}
+            foreach net [$routed getNets] {
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+                set wire [$net getWire]
+                if {$wire eq "NULL"} {
+                    if {$pins >= 2} {
+                        lappend unrouted [$net getName]
+                    }
+                    continue
+                }
+                incr routed_nets
+                set decoder [odb::dbWireDecoder]
+                $decoder begin $wire
+                while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+                    set layer [$decoder getLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set level [$layer getRoutingLevel]
+                    incr on_layer([$layer getName])
+                    if {$level < $lowest || $level > $highest} {
+                        lappend outside "[$net getName] on [$layer getName]"
+                    }
+                }
+            }
+            set counts {}
+            foreach name [lsort [array names on_layer]] {
+                lappend counts "$name $on_layer($name)"
+            }
+            puts "routed: $routed_nets signal nets; wire segments by layer: [join $counts {, }]"
+            check {[llength $outside] == 0} \
+                "signal wires lie on Metal1 to $top_name ([llength $outside] outside[expr {[llength $outside] ? ", first [lindex $outside 0]" : ""}])"
+            check {[llength $unrouted] == 0} \
+                "every signal net with two or more pins is routed ([llength $unrouted] not[expr {[llength $unrouted] ? ", first [lindex $unrouted 0]" : ""}])"
+        }
+        set routed_top_metal2 0
+        foreach net [$routed getNets] {
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                        incr routed_top_metal2
+                    }
+                }
+            }
+        }
+        check {$routed_top_metal2 == 0} "no supply shape on TopMetal2 in the routed design"
+    }
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1

@@ -1,0 +1,1 @@
+s/^export MAX_ROUTING_LAYER = Metal5$/export MAX_ROUTING_LAYER = Metal4/

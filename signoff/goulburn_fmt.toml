@@ -1,10 +1,21 @@
 include = "signoff/goulburn_fmt.limits.toml"
 design = "design.json"
 
+# The flow's work area; -D flow=DIR judges a copy of it.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/goulburn_fmt/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/goulburn_fmt/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/goulburn_fmt/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/goulburn_fmt/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/goulburn_fmt/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/goulburn_fmt/base/6_final.gds"
+
+# DRC
+# Over 10,000 cells the kit's extra rule sets can be left out, as a release
+# leaves them out. In the first full run two of them had not ended after
+# 75 minutes on this die; the main rule sets run in full.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]

@@ -59,10 +59,149 @@ if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+# DRIVE STRENGTH (ECO_DRIVE_STRENGTH=1; off by default)
+# repair_design left some long nets over their limits on the routed
+# database: capture register outputs in the inner channel with 350 to 380 fF
+# to the frame packer on an sg13g2_sdfrbpq_1 (300 fF; the _2 takes 600), and
+# a macro A_ADDR pin at 0.596 ns against 0.595 ns behind an sg13g2_buf_1 at a
+# 1.1 ns slew (runs 15 and 18). It runs before repair_design and again after
+# the hold repair. Each driver of a pin that is over gets the
+# next drive strength of its own function; where a load pin is over and its
+# driver has no larger size, the drivers of that driver's inputs do.
+proc eco_violators {kind} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc eco_iterm {pin_name} {
+    set slash [string last / $pin_name]
+    set name [string range $pin_name 0 [expr {$slash - 1}]]
+    # The report prints names plain; the database keeps bus brackets escaped.
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        puts "ECO drive strength: no instance for $pin_name"
+        return NULL
+    }
+    return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+proc eco_upsize {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_.*)_(\d+)$} $name -> base drive]} {
+        return 0
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger <= $drive} {
+            continue
+        }
+        set candidate ${base}_$larger
+        set skip 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} {
+                set skip 1
+            }
+        }
+        set master [[ord::get_db] findMaster $candidate]
+        if {!$skip && $master ne "NULL"} {
+            $inst swapMaster $master
+            puts "ECO upsize: [$inst getName] $name -> $candidate"
+            return 1
+        }
+    }
+    return 0
+}
+proc eco_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+proc eco_drive_strength {} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set resized 0
+        set done {}
+        foreach pin [concat [eco_violators max_capacitance] [eco_violators max_slew]] {
+            set iterm [eco_iterm $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set drivers [list [$iterm getInst]]
+            } else {
+                set drivers [list [eco_driver $iterm]]
+            }
+            foreach driver $drivers {
+                if {$driver eq "NULL" || [$driver getName] in $done} {
+                    continue
+                }
+                lappend done [$driver getName]
+                if {[eco_upsize $driver]} {
+                    incr resized
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        set before [eco_driver $input]
+                        if {$before ne "NULL" && [$before getName] ni $done} {
+                            lappend done [$before getName]
+                            incr resized [eco_upsize $before]
+                        }
+                    }
+                }
+            }
+        }
+        puts "ECO drive strength, pass $pass: $resized cells upsized"
+        incr ::eco_upsized $resized
+        if {$resized == 0} {
+            break
+        }
+    }
+}
+set ::eco_upsized 0
+
+set drive_strength 0
+if {[info exists ::env(ECO_DRIVE_STRENGTH)]} {
+    set drive_strength $::env(ECO_DRIVE_STRENGTH)
+}
 global_route -start_incremental
+if {$drive_strength} {
+    # First on the extracted view: once repair_design has touched a net, its
+    # estimate stands in for the extracted wire, and in the inner channel the
+    # extracted capacitance was 1.7 times the estimate (run 18), so its
+    # misses no longer show.
+    eco_drive_strength
+    # A new master leaves the estimator out of step with the extracted nets
+    # (EST-0104 in repair_design). The nets themselves are unchanged, so the
+    # estimate and the extracted files are read again.
+    if {$::eco_upsized > 0} {
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+        }
+    }
+}
 repair_design -slew_margin $design_margin -cap_margin $design_margin -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+if {$drive_strength} {
+    eco_drive_strength
+    report_check_types -max_slew -max_capacitance -violators
+}
 detailed_placement
 check_placement -verbose
 

@@ -33,18 +33,25 @@ route:
 	$(ORFS) route
 
 # ECO
-# One more round of slew and setup repair on the routed database with
-# extracted parasitics (flow/eco.tcl). It replaces 5_2_route.odb, whose
-# first version is kept, so that the fill and finishing steps follow.
+# Rounds of slew, load and setup repair on the routed database with
+# extracted parasitics (flow/eco_extract.tcl, flow/eco.tcl). Each replaces
+# 5_2_route.odb; the routed version is kept as 5_2_route_before_eco.odb, so
+# that the fill and finishing steps follow. The flow runs one round.
+# ECO_ROUNDS=2 ECO_DRIVE_STRENGTH=1 made run 20, which cleared the slew
+# misses but ended at -0.323 ns of setup against run 18's -0.169 ns, so it
+# is not the default.
 ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
+ECO_ROUNDS ?= 1
 
 eco: $(ECO_DONE)
 
 $(ECO_DONE):
 	$(MAKE) route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_before_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	done
 	touch $@
 
 gds: $(FLOW_FILL_CONFIG) $(ECO_DONE)

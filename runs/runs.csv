@@ -13,3 +13,9 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 12,routed,-1.948,-38.48,0.024,0,0,1453071 (58%),sign-off slow corner figures; global route read +0.10 ns and the flow's final report -1.25 ns; 98 slew and 58 capacitance misses; 0 antenna; first full sign-off run
 13,routed (ECO),-0.622,-5.58,0.043,0,0,1453950 (57.7%),ECO on the routed database with extracted parasitics (64 buffers and 31 diodes); sign-off slow corner (slack and electrical only); flow's final report -0.070 ns; 10 slew and 11 capacitance misses left
 14,routed (ECO round 2; not adopted),-1.068,-6.53,0.044,0,0,,second repair round with 40% and 0.7 ns margins on a copy of run 13; 2 slew and 12 capacitance misses; worst path moved to the read issue loop (active to macro A_MEN)
+15,routed (ECO on run 12),-0.293,-0.49,0.045,0,0,,ECO at sign-off's capacitance scale (one SPEF a corner) on run 12's routed database; 89 buffers; 866 nets rerouted; sign-off slow corner (slack and electrical only); 6 slew misses (macro A_ADDR) and 4 capacitance misses
+16,routed,-0.71,-3.51,,0,0,1451528 (58%),wire estimates at sign-off's scale per corner and 0.2 ns setup margin at the tree and global route; setup read in the ECO session at sign-off's scale before its repair
+17,global route failed,,,,91,,,slew 0.75 ns and load 250 fF for the repair in the flow SDC: placed setup met (+0.010 ns) but 91 overflows in the inner channel (GRT-0116); not adopted
+18,routed (ECO on run 16),-0.169,-0.31,0.054,0,0,,one ECO round on run 16; 62 buffers; 622 nets rerouted; flow's final report +0.37 ns; sign-off slow corner (slack and electrical only); 1 slew miss (0.596 against 0.595 ns) and 5 capacitance misses (capture registers)
+19,routed (make signoff from a clean checkout),-0.169,-0.31,0.054,0,0,1453143 (58%),runs 16 and 18 rebuilt from a clean clone of 73bd428 in 119 minutes with the same databases; full sign-off: 25 checks pass; setup open (3 endpoints); 1 slew and 5 capacitance misses at slow and 2 at typical; DRC main deck clean; LVS clean
+20,routed (ECO on run 16; not adopted),-0.323,-0.34,0.054,0,0,1453183 (58%),two ECO rounds with the drive strength step (90 upsized; 741 and 23 nets rerouted); flow's final report +0.20 ns; no slew miss and 1 capacitance miss (302.2 fF) at sign-off (slack and electrical only)

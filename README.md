@@ -2,7 +2,7 @@
 
 Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of a polyphase filter bank, requantizes every channel sample to 2 bits against a threshold of its own, corner-turns 800-sample epochs into a double-buffered reorder memory of eight 512 x 32 SRAMs and sends each epoch, aligned to the station's 1PPS, as one 6,432-byte frame on a 64-bit AXI4-Stream. It is one flat block in IHP SG13G2 at 120 MHz, with APB access to thresholds, header fields and level counts.
 
-![Routed layout, run 12](runs/route_layout.png)
+![Routed layout, run 19](runs/route_layout.png)
 
 ## Targets and results
 
@@ -17,16 +17,16 @@ Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back e
 | outline | 5:1 | 3,546.24 x 710.64 um core (4.99:1) | placed run 7, c448a02 |
 | placed setup slack, slow corner, scan and OCV in | -0.42 ns or better | -0.36 ns (TNS -0.80 ns) | placed run 7, c448a02 |
 | scan chains | ten, equal within one flop | 10 chains of 772 to 773 flops | placed run 7, c448a02 |
-| setup slack at sign-off, every mode and corner | 0 ns or better | -1.948 ns at func slow on routed run 12 (75 endpoints); -0.622 ns (34 endpoints) after the ECO of run 13; met at typical and fast and in shift | `signoff run` in full (run 12) and `--only slack,electrical` (run 13), e1aebb0 |
-| hold slack, every mode and corner | 0 ns or better | +0.024 ns (func fast, run 12), +0.043 ns after the ECO | same runs |
-| clock insertion delay, `clk` | at most 2.7 ns | 2.186 ns slow, 1.397 ns typical, 0.914 ns fast | `make checks` on run 12, e1aebb0 |
-| clock skew, `clk` | at most 0.6 ns | 0.507 ns slow, 0.309 ns typical, 0.231 ns fast | `make checks` on run 12, e1aebb0 |
-| static IR drop | 3% per rail | 0.11% on VDD, 0.13% on VSS | `signoff` ir on run 12, e1aebb0 |
-| slew, capacitance | Liberty's limits | 98 slew and 58 capacitance misses on run 12; 10 slew misses (macro A_ADDR) and 11 capacitance misses (capture registers) at the slow corner after the ECO | `signoff` electrical, runs 12 and 13 |
-| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | `signoff` on run 12, e1aebb0 |
-| DRC | clean | not judged: 5 of the 7 rule sets held no marker when the run was stopped | `signoff` on run 12 |
-| TopMetal2 | no shape | 0 shapes | `make checks` on run 12 |
-| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass | `make checks` on run 12 |
+| setup slack at sign-off, every mode and corner | 0 ns or better | -0.169 ns at func slow (3 endpoints, TNS -0.31 ns); met at typical (+3.234 ns) and fast (+3.534 ns) and in shift | `make signoff` from a clean checkout (run 19), 73bd428 |
+| hold slack, every mode and corner | 0 ns or better | +0.054 ns (fast, `pfb_a_data[58]`) | run 19, 73bd428 |
+| clock insertion delay, `clk` | at most 2.7 ns | 2.193 ns slow, 1.409 ns typical, 0.923 ns fast | `make checks` in run 19, 73bd428 |
+| clock skew, `clk` | at most 0.6 ns | 0.520 ns slow, 0.327 ns typical, 0.243 ns fast | `make checks` in run 19, 73bd428 |
+| static IR drop | 3% per rail | 0.105% on VDD, 0.123% on VSS | `signoff` ir in run 19, 73bd428 |
+| slew, capacitance | Liberty's and the macro's limits | 1 slew miss (macro `A_ADDR[5]`, 0.596 ns against 0.5952 ns) and 5 capacitance misses (capture registers, up to 377.9 fF against 300 fF) at slow, 2 capacitance misses at typical, none at fast | `signoff` electrical in run 19, 73bd428 |
+| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | `signoff` in run 19, 73bd428 |
+| DRC | clean | the kit's main deck (590 rules): no marker; the extra rule sets and the density rules not run | `signoff` drc in run 19, 73bd428 |
+| TopMetal2 | no shape | 0 shapes | `make checks` in run 19 |
+| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass | `make checks` in run 19 |
 
 The placed figures come from the flow's own timing before the clock tree. Everything after the placed rows is judged on the routed layout, whose records are in `runs/`.
 
@@ -42,8 +42,8 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 - `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), and the 12-channel run. `.ci/run` calls it. On this machine it took 12.5 minutes from a clean checkout at commit e1aebb0.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model.
-- `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`. `make signoff` rebuilds everything from a clean `build/flow` to GDS and runs `signoff run signoff/goulburn_fmt.toml` in full and the project's own checks; it takes hours and runs outside CI.
-- `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2), and `make checks-bad` shows each one failing on its bad input.
+- `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`. `make signoff` rebuilds everything from a clean `build/flow` to GDS and runs `signoff run signoff/goulburn_fmt.toml` in full and the project's own checks; it took 119 minutes from a clean checkout (run 19) and runs outside CI. `make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run signoff/goulburn_fmt.toml -D flow=DIR` judges a copy of the flow's work area.
+- `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2), and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan check on the placed and the routed databases (signal layers, every net routed, no TopMetal2), and `make check-routed-bad` shows its routed part failing on a lowered top layer.
 
 ## Documents
 
@@ -55,9 +55,11 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL at 16 channels, the testbench with mutants and coverage in CI, the placed, scan-inserted layout within 5% of the period at the slow corner, and a first routed layout with its GDS, the clock tree within its insertion and skew limits, and one full sign-off run.
+Closed: the specification, the reference model, the full RTL at 16 channels, the testbench with mutants and coverage in CI, the placed, scan-inserted layout, the routed layout with its GDS, the clock tree within its insertion and skew limits, and `make signoff` from a clean checkout to GDS and a full sign-off run in both modes at every corner (run 19, 119 minutes). In that run 25 checks pass, among them bench, equivalence, gate-level simulation, crossings, clocks, routing, antennas, IR drop, LVS and the kit's main DRC deck, and the project's own checks pass and fail on their bad inputs.
 
-Open, each with its figure in `signoff/pending`: setup at the slow corner in func, slew and capacitance, and DRC, which the first run did not finish. A second repair round with larger margins (run 14) cut the electrical misses but moved the worst setup path onto the read issue loop at -1.068 ns, so it was not adopted. `make signoff` has not yet been run end to end from a clean checkout. The block is not signed off.
+Open, each with its figure in `signoff/pending`: setup at the slow corner in func (-0.169 ns on 3 endpoints, the read issue's long nets to the frame packer), one macro address pin 0.8 ps over its slew limit, and five capture register outputs over 300 fF. The block is not signed off. Every stage now estimates wires at sign-off's capacitance scale for its corner, and the ECO reads one extracted SPEF a corner at that scale (runs 15 to 19). Tighter slew and load limits for the whole flow met placed setup but did not route (run 17), and a second ECO round with a drive strength step cleared the slew miss but lost setup (run 20); both are recorded in `runs/` and neither is the default.
+
+DRC ran without the kit's extra rule sets, which `signoff` leaves out of a release over 10,000 cells and which had not ended after 75 minutes in the first full run, and without the density rules; neither is judged.
 
 The locked limits plan `cells = 62000`, twice the requirements' planned 31,000. Nothing fails under it, and it stands as the project row `locked_limits_cells` in `signoff/pending`.
 

@@ -1,7 +1,7 @@
 Run 19: make signoff from a clean checkout
 ==========================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 73bd428 (the flow of run 16 and the one-round ECO of run 18), from synthesis to GDS, then ``signoff run signoff/goulburn_fmt.toml`` in full, both modes at the slow, typical and fast corners, and the project's own checks with their bad inputs. It took 118 minutes 45 seconds at 8 threads (detailed routing 33 minutes, the sign-off run about 23 minutes, its DRC 1,334 s). The routed database before the ECO and the one after it have the same MD5 sums as those of runs 16 and 18, so the build repeats.
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 73bd428 (the flow of run 16 and the one-round ECO of run 18), from synthesis to GDS, then ``signoff run signoff/goulburn_fmt.toml`` in full, both modes at the slow, typical and fast corners, and the project's own checks with their bad inputs. It took 118 minutes 45 seconds at 8 threads (detailed routing 33 minutes, the sign-off run about 23 minutes, its DRC 1,334 s). The routed database before the ECO and the one after it have the same MD5 sums as those of runs 16 and 18, so the build repeats. The ECO of commit 6b9429e at its defaults (one round, no drive strength step), run on a copy of run 16's routed database, gave the same MD5 sum again.
 
 Verdict
 -------

@@ -40,7 +40,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Use
 
-- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), and the 12-channel run. `.ci/run` calls it. On this machine it took 12.5 minutes from a clean checkout at commit e1aebb0.
+- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), and the 12-channel run. `.ci/run` calls it. On this machine it took 13.1 minutes from a clean checkout with an empty HOME at commit 69a9620.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`. `make signoff` rebuilds everything from a clean `build/flow` to GDS and runs `signoff run signoff/goulburn_fmt.toml` in full and the project's own checks; it took 119 minutes from a clean checkout (run 19) and runs outside CI. `make signoff SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run signoff/goulburn_fmt.toml -D flow=DIR` judges a copy of the flow's work area.
 - `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2), and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan check on the placed and the routed databases (signal layers, every net routed, no TopMetal2), and `make check-routed-bad` shows its routed part failing on a lowered top layer.

@@ -9,10 +9,11 @@ module fmt_frame_packer
   input  logic [255:0] cap_data,
   input  logic         mark_valid,
   input  logic         mark_header,
-  input  logic [1:0]   mark_index,
   input  logic         mark_pair,
   input  logic         mark_buffer,
   input  logic         mark_last,
+  input  logic [1:0]   next_index,
+  input  logic         next_buffer,
   output logic         credit_return,
 
   // descriptors and header fields
@@ -39,6 +40,7 @@ module fmt_frame_packer
   logic [31:0]         sequence_number;
   logic [4:0]          flags;
   logic [7:0]          sets;
+  logic [63:0]         header_next;
   logic [63:0]         header_beat;
   logic [63:0]         data_beat;
   logic                beat_valid;
@@ -60,19 +62,26 @@ module fmt_frame_packer
   logic                out_load;
 
   // HEADER BEATS
-  assign seconds = mark_buffer ? desc_seconds[63:32] : desc_seconds[31:0];
-  assign epoch = mark_buffer ? desc_epoch[33:17] : desc_epoch[16:0];
-  assign sequence_number = mark_buffer ? desc_sequence[63:32] : desc_sequence[31:0];
-  assign flags = mark_buffer ? desc_flags[9:5] : desc_flags[4:0];
-  assign sets = mark_buffer ? desc_sets[15:8] : desc_sets[7:0];
+  // Formed a cycle ahead of the beat register, from the marks' first stage,
+  // because the descriptors and the STATION and USER registers sit far from
+  // the beat register. A descriptor holds still while its buffer drains.
+  assign seconds = next_buffer ? desc_seconds[63:32] : desc_seconds[31:0];
+  assign epoch = next_buffer ? desc_epoch[33:17] : desc_epoch[16:0];
+  assign sequence_number = next_buffer ? desc_sequence[63:32] : desc_sequence[31:0];
+  assign flags = next_buffer ? desc_flags[9:5] : desc_flags[4:0];
+  assign sets = next_buffer ? desc_sets[15:8] : desc_sets[7:0];
 
   always_comb begin
-    case (mark_index)
-      2'd0: header_beat = {15'b0, epoch, seconds};
-      2'd1: header_beat = {station, sequence_number};
-      2'd2: header_beat = {16'b0, sets, 3'b0, flags, LENGTH_WORD};
-      default: header_beat = {32'b0, user};
+    case (next_index)
+      2'd0: header_next = {15'b0, epoch, seconds};
+      2'd1: header_next = {station, sequence_number};
+      2'd2: header_next = {16'b0, sets, 3'b0, flags, LENGTH_WORD};
+      default: header_next = {32'b0, user};
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    header_beat <= header_next;
   end
 
   // DATA BEATS

@@ -21,10 +21,11 @@ module fmt_read_issue
   input  logic                credit_return,
   output logic                mark_valid,
   output logic                mark_header,
-  output logic [1:0]          mark_index,
   output logic                mark_pair,
   output logic                mark_buffer,
-  output logic                mark_last
+  output logic                mark_last,
+  output logic [1:0]          next_index,     // header index and buffer of the next marks
+  output logic                next_buffer
 );
 
   localparam int CREDIT_BITS = $clog2(FIFO_DEPTH) + 1;
@@ -129,6 +130,7 @@ module fmt_read_issue
 
   // MARKERS
   // Two stages, so the packer sees each beat's marker with its capture data.
+  // The packer forms header beats from the first stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issued_valid <= 1'b0;
@@ -146,10 +148,12 @@ module fmt_read_issue
     issued_buffer <= rd_buffer;
     issued_last <= last;
     mark_header <= issued_header;
-    mark_index <= issued_index;
     mark_pair <= issued_pair;
     mark_buffer <= issued_buffer;
     mark_last <= issued_last;
   end
+
+  assign next_index = issued_index;
+  assign next_buffer = issued_buffer;
 
 endmodule

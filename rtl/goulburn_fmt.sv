@@ -432,10 +432,11 @@ module goulburn_fmt
   logic       credit_return;
   logic       mark_valid;
   logic       mark_header;
-  logic [1:0] mark_index;
   logic       mark_pair;
   logic       mark_buffer;
   logic       mark_last;
+  logic [1:0] next_index;
+  logic       next_buffer;
 
   fmt_read_issue u_read_issue (
     .clk(clk),
@@ -451,10 +452,11 @@ module goulburn_fmt
     .credit_return(credit_return),
     .mark_valid(mark_valid),
     .mark_header(mark_header),
-    .mark_index(mark_index),
     .mark_pair(mark_pair),
     .mark_buffer(mark_buffer),
-    .mark_last(mark_last)
+    .mark_last(mark_last),
+    .next_index(next_index),
+    .next_buffer(next_buffer)
   );
 
   // FRAME PACKER
@@ -467,10 +469,11 @@ module goulburn_fmt
     .cap_data(cap_data),
     .mark_valid(mark_valid),
     .mark_header(mark_header),
-    .mark_index(mark_index),
     .mark_pair(mark_pair),
     .mark_buffer(mark_buffer),
     .mark_last(mark_last),
+    .next_index(next_index),
+    .next_buffer(next_buffer),
     .credit_return(credit_return),
     .desc_seconds(desc_seconds),
     .desc_epoch(desc_epoch),

@@ -29,8 +29,14 @@ Sizes
      - 2 x 8 x 2 = 32 bits per cycle
    * - output load at 16 channels
      - 804 beats in 1,600 cycles (50.25%)
+   * - planned size at synthesis
+     - about 27,800 cells with the eight macros (27,805 at the RTL freeze)
+   * - cell limit
+     - 56,000, a ceiling at twice the planned size
 
 Each channel runs at 60 MS/s whatever C is, so a channel gets one sample every two cycles on average and an epoch always lasts 1,600 cycles. At 16 channels the bank sends a beat in every cycle, and at 12 channels on three cycles out of four.
+
+The cell limit is twice the planned size because synthesis settings alone move the count by about half (the mapping script, buffer removal and scan). The plan's earlier estimate of 31,000 cells was the figure that moved, not the design, since ``CHANNELS`` is at its largest accepted value and the count is the design's own.
 
 Data flow
 ---------
@@ -213,8 +219,8 @@ The read issue loop is one cycle by architecture. A credit count holds the free 
 
 - A frame is issued as four header beats and then 50C data beats: stream A channel 0 beats 0 to 24, then channel 1 and so on, then stream B. A data beat raises MEN and REN on the two banks of one pair in the draining row, with the row address {c, k}. The same cycle's decision reaches all eight macros.
 - The read address is a register that always holds the address of the next beat. Only MEN and REN depend on the issue decision.
-- Header beats read no macro. They travel the same pipeline as a marker and are formed from the descriptor at the beat register.
-- Every macro's A_DOUT is captured in every cycle by an ungated register with no logic before it. The beat register selects the two captured words of the pair, or the header words, and marks the last beat.
+- Header beats read no macro. They travel the same pipeline as a marker. Each is formed one cycle ahead of the beat register, in a 64-bit header register, from the first marker stage, the draining buffer's descriptor and the ``STATION`` and ``USER`` registers. The descriptor holds still while its buffer drains. A write to ``STATION`` or ``USER`` reaches the header beats that enter the header register after it.
+- Every macro's A_DOUT is captured in every cycle by an ungated register with no logic before it. The beat register selects the two captured words of the pair, or the header register, and marks the last beat.
 - The FIFO has eight entries. The round trip of about six cycles is shorter than the FIFO, so a beat can leave in every cycle while ``fs_tready`` is high.
 - The output register slice has a main and a skid register. ``fs_tready`` enables only these two registers, and the FIFO sees the slice's registered ready.
 - The draining buffer becomes FREE two cycles after its last beat is issued (``drain_done`` is registered).
@@ -376,10 +382,14 @@ Writes and buffers:
      - read issue, reorder memory
      - 1, 1, 1, 9
      - read of one pair of one buffer; ``rd_en`` is the issue decision of a data beat
-   * - ``mark_valid``, ``mark_header``, ``mark_index``, ``mark_pair``, ``mark_buffer``, ``mark_last``
+   * - ``mark_valid``, ``mark_header``, ``mark_pair``, ``mark_buffer``, ``mark_last``
      - read issue, frame packer
-     - 1, 1, 2, 1, 1, 1
+     - 1, 1, 1, 1, 1
      - the issued beat, two stages after the issue so that it lines up with ``cap_data``
+   * - ``next_index``, ``next_buffer``
+     - read issue, frame packer
+     - 2, 1
+     - header index and buffer of the issued beat one stage after the issue, for the header register
    * - ``cap_data``
      - reorder memory, frame packer
      - 256
@@ -432,7 +442,7 @@ Registers:
 Floorplan and clocking
 ----------------------
 
-The outline is 5:1, between the filter bank on the north edge and the timing block on the south edge, at a starting utilization of 52% with the macros counted. The floorplan script derives it from the synthesized netlist at every run, so the figures below are those of the placed run 7 in ``runs/``.
+The outline is 5:1, between the filter bank on the north edge and the timing block on the south edge, at a starting utilization of 52% with the macros counted. It was derived from the synthesized netlist, and the figures below, those of the placed run 7 in ``runs/``, are the record of how it was found. The outline is frozen at these figures (die 3,566.40 x 733.32 um, core 3,546.24 x 710.64 um at an offset of 10.08 x 11.34 um), and the flow gives them as fixed figures. An RTL change moves the utilization against this outline, which the floorplan check states, and not the outline.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +462,7 @@ The outline is 5:1, between the filter bank on the north edge and the timing blo
    * - die
      - 3,566.40 x 733.32 um (margin of 10 um rounded to sites and rows)
 
-The plan expected about 5,800 flops and 31,000 cells. The corner turns and level counters alone hold about 4,760 flops, and every unit is at full size, so the 7,721 flops are the design's own. ``CHANNELS`` is already at its largest accepted value of 16, and the count stays below 31,000 at 25,804 logic cells. We neither pad nor cut the function to reach the planned size.
+The plan expected about 5,800 flops and 31,000 cells. The corner turns and level counters alone hold about 4,760 flops, and every unit is at full size, so the 7,721 flops are the design's own. ``CHANNELS`` is already at its largest accepted value of 16, so the planned size was corrected to about 27,800 cells (see "Sizes"). We neither pad nor cut the function to reach a planned size.
 
 - The macros form two rows of four. The lower row (buffer 1) sits on the south core edge, mirrored (MX) so that its pins face north. The upper row (buffer 0) is unmirrored, with its pins facing south. The pins of all eight face one inner channel of about 70 um. Columns are about 60 um apart, so the array is about 1,850 x 453 um.
 - Columns 0 and 1 (stream A) lie under the west half of the north edge and columns 2 and 3 (stream B) under the east half, so each stream's words run south to its own banks.

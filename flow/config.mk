@@ -39,12 +39,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # FLOORPLAN
-# The outline is set in floorplan.tcl from the synthesized area, so no
-# CORE_UTILIZATION or DIE_AREA is given here.
-export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_ASPECT = 5
-export FLOORPLAN_MARGIN = 10
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# The outline is frozen. It was derived from the synthesized area at 52%
+# utilization and an aspect of 5 (specification, floorplan section).
+export DIE_AREA = 0 0 3566.40 733.32
+export CORE_AREA = 10.08 11.34 3556.32 721.98
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -79,11 +77,16 @@ export CLOCK_SPREAD = 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# Run 12 lost 1.35 ns of setup from global to detailed routing on long nets
-# (+0.10 ns at global route, -1.25 ns extracted, nominal RC). The ECO takes
-# the rest, from a layout repaired with this margin at the tree and at
-# global route.
-export SETUP_SLACK_MARGIN = 0.2
+# Slew and load are repaired with margins at placement and at global route.
+# On run 19 the extracted wire capacitance of long nets was up to 1.32 times
+# the estimate at the 90th percentile, and the nets left over their limits
+# were the long capture and address nets.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
+# On run 19 setup read +0.338 ns at global route and -0.169 ns at sign-off,
+# mostly on long nets rerouted by detailed routing and the ECO. The tree and
+# global route repair with a margin that covers that gap.
+export SETUP_SLACK_MARGIN = 0.5
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -50,9 +50,10 @@ check {[setting MIN_ROUTING_LAYER] in $signal_layers} \
     "lowest routing layer [setting MIN_ROUTING_LAYER] is within Metal1 to Metal5"
 check {[setting MAX_ROUTING_LAYER] eq "Metal5"} \
     "highest routing layer [setting MAX_ROUTING_LAYER] is Metal5"
-check {[setting FLOORPLAN_UTILIZATION] == 52} \
-    "floorplan utilization target [setting FLOORPLAN_UTILIZATION]% is 52%"
-check {[setting FLOORPLAN_ASPECT] == 5} "outline aspect target [setting FLOORPLAN_ASPECT] is 5"
+set frozen_die {0 0 3566.40 733.32}
+set frozen_core {10.08 11.34 3556.32 721.98}
+check {[setting DIE_AREA] eq $frozen_die} "die area setting [setting DIE_AREA] is the frozen $frozen_die"
+check {[setting CORE_AREA] eq $frozen_core} "core area setting [setting CORE_AREA] is the frozen $frozen_core"
 check {[setting SCAN_CHAINS] == 10} "scan chain target [setting SCAN_CHAINS] is 10"
 check {[setting GPL_TIMING_DRIVEN] == 0} "timing-driven placement is off with scan"
 
@@ -68,13 +69,21 @@ foreach inst [$floorplan getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-check {abs($utilization - [setting FLOORPLAN_UTILIZATION]) <= 1.0} \
-    [format "utilization at floorplan %.1f%% is within 1 point of %s%%" $utilization \
-        [setting FLOORPLAN_UTILIZATION]]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-check {abs($aspect / [setting FLOORPLAN_ASPECT] - 1.0) <= 0.02} \
-    [format "core outline %.1f x %.1f um has aspect %.2f" [expr {[$core dx] / 1e3}] \
-        [expr {[$core dy] / 1e3}] $aspect]
+proc box_um {box} {
+    return [format "%.2f %.2f %.2f %.2f" [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] \
+        [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]]
+}
+set die_box [box_um [$floorplan getDieArea]]
+set core_box [box_um $core]
+check {$die_box eq [format "%.2f %.2f %.2f %.2f" {*}$frozen_die]} "die $die_box is the frozen outline"
+check {$core_box eq [format "%.2f %.2f %.2f %.2f" {*}$frozen_core]} "core $core_box is the frozen outline"
+
+# The outline was sized for 52% with the macros counted and has been routed
+# only near that figure, so a netlist that takes it over 55% needs a new
+# floorplan.
+puts [format "FIGURE floorplan_utilization_pct %.2f" $utilization]
+check {$utilization <= 55.0} \
+    [format "utilization at floorplan %.1f%% against the frozen core is at most 55%%" $utilization]
 
 # PLACED DESIGN
 read_db $::env(PLACED_ODB)
@@ -244,6 +253,10 @@ if {$corner_density eq ""} {
     set inside 0.0
     set macro_inside 0
     foreach inst [$block getInsts] {
+        # Fill cells, which only a routed database has, take no room.
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
         set box [$inst getBBox]
         set overlap_x [expr {min([$box xMax], [$corner_box xMax]) - max([$box xMin], [$corner_box xMin])}]
         set overlap_y [expr {min([$box yMax], [$corner_box yMax]) - max([$box yMin], [$corner_box yMin])}]
@@ -312,7 +325,43 @@ check_side pfb_b_* north $middle $core_right
 check_side clk north [expr {$middle - 0.05 * ($core_right - $core_left)}] \
     [expr {$middle + 0.05 * ($core_right - $core_left)}]
 check_side tim_pps south $core_left [expr {[array size bank_x] ? $bank_x(4) : $middle}]
-check_side fs_* east $core_bottom [expr {($core_bottom + $core_top) / 2}]
+# FRAME_EDGE=south checks revision B, whose frame stream lies on the
+# eastern 600 um of the south edge, west to east in the order of the
+# registers behind the pins.
+if {[info exists ::env(FRAME_EDGE)] && $::env(FRAME_EDGE) eq "south"} {
+    check_side fs_* south [expr {[$die xMax] - 600000}] [$die xMax]
+    set frame_pins {}
+    foreach bterm [pins_of fs_t*] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set driver [driver_of $net]
+            set x [expr {$driver eq "" ? "" : [lindex [$driver getLocation] 0]}]
+        } else {
+            set positions {}
+            foreach iterm [loads $net] {
+                lappend positions [lindex [[$iterm getInst] getLocation] 0]
+            }
+            set x [expr {[llength $positions] ? [tcl::mathop::+ {*}$positions] / double([llength $positions]) : ""}]
+        }
+        if {$x eq ""} {
+            fail "no register behind [$bterm getName]"
+            continue
+        }
+        lappend frame_pins [list [[$bterm getBBox] xMin] $x [$bterm getName]]
+    }
+    set previous ""
+    set crossed {}
+    foreach entry [lsort -integer -index 0 $frame_pins] {
+        if {$previous ne "" && [lindex $entry 1] < [lindex $previous 1]} {
+            lappend crossed "[lindex $previous 2] and [lindex $entry 2]"
+        }
+        set previous $entry
+    }
+    check {[llength $frame_pins] > 0 && [llength $crossed] == 0} \
+        "[llength $frame_pins] frame stream pins follow their registers west to east [lrange $crossed 0 1]"
+} else {
+    check_side fs_* east $core_bottom [expr {($core_bottom + $core_top) / 2}]
+}
 foreach pattern {apb_* rst_n scan_*} {
     check_side $pattern west
 }

@@ -1,16 +1,43 @@
+# BRIDGE REGISTERS
+# Found by name, so that the bounds below start only at the bridge's held and
+# handshake registers and at the two reset synchronizers, and any other path
+# between the clocks stays timed in full.
+proc bridge_registers {clock patterns} {
+    set registers {}
+    foreach register [all_registers -cells -clock $clock] {
+        foreach pattern $patterns {
+            if {[string match $pattern [get_full_name $register]]} {
+                lappend registers $register
+                break
+            }
+        }
+    }
+    if {[llength $registers] == 0} {
+        error "crossings: no $clock register matches $patterns"
+    }
+    return $registers
+}
+
+set bridge_from_apb [bridge_registers apb_pclk {u_apb_bridge.req_addr* u_apb_bridge.req_wdata*
+    u_apb_bridge.req_write* u_apb_bridge.request* u_apb_bridge.u_apb_reset.*}]
+set bridge_from_core [bridge_registers clk {u_apb_bridge.rdata_hold* u_apb_bridge.error_hold*
+    u_apb_bridge.acknowledge* u_core_reset.*}]
+
 # BRIDGE CROSSING
 # The APB bridge holds address, data and direction while its request and
 # acknowledge pass through two-flop synchronizers, so these paths are
 # asynchronous. A held value is used no earlier than two periods of the
 # receiving clock after it changes, so each direction is bounded to two of
-# those periods, data path only. Hold is not checked because the receiving
-# side samples only after the handshake.
-set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency \
-    -from [get_clocks apb_pclk] -to $bridge_into_core
-set_false_path -hold -from [get_clocks apb_pclk] -to $bridge_into_core
-set_max_delay [expr {2 * $apb_period}] -ignore_clock_latency \
-    -from [get_clocks clk] -to $bridge_into_apb
-set_false_path -hold -from [get_clocks clk] -to $bridge_into_apb
+# those periods, data path only. Each side's reset synchronizer also resets
+# the other side's view of it, a reset synchronizer of its own, whose release
+# is asynchronous there in the same way.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from $bridge_from_apb -to $bridge_into_core
+# Hold is not checked because the receiving side samples only after the handshake.
+set_false_path -hold -from $bridge_from_apb -to $bridge_into_core
+# The same bound in the other direction, in periods of apb_pclk.
+set_max_delay [expr {2 * $apb_period}] -ignore_clock_latency -from $bridge_from_core -to $bridge_into_apb
+# Hold is not checked here either, for the same reason.
+set_false_path -hold -from $bridge_from_core -to $bridge_into_apb
 
 # ASYNCHRONOUS RESETS
 # rst_n and apb_presetn are asserted asynchronously and released through

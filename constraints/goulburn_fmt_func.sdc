@@ -55,3 +55,17 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 set bridge_into_core [get_clocks clk]
 set bridge_into_apb [get_clocks apb_pclk]
 source constraints/goulburn_fmt_crossings.sdc
+
+# SCAN CROSSING
+# Scan enable is low in func, so no scan data pin is read. The chain's step
+# from one clock to the other, through its lockup latch, is timed in shift.
+# Here it is bounded to one period of the receiving clock.
+foreach {launch capture period} [list apb_pclk clk $clk_period clk apb_pclk $apb_period] {
+    set scan_data [get_pins -quiet -of_objects [all_registers -clock $capture] -filter "lib_pin_name == SCD"]
+    if {[llength $scan_data] > 0} {
+        # Bound on the chain's step between the clocks, for mode func only.
+        set_max_delay $period -ignore_clock_latency -from [get_clocks $launch] -to $scan_data
+        # Hold of the same step is timed in shift, where the chain is read.
+        set_false_path -hold -from [get_clocks $launch] -to $scan_data
+    }
+}

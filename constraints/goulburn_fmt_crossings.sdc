@@ -18,10 +18,18 @@ proc bridge_registers {clock patterns} {
     return $registers
 }
 
-set bridge_from_apb [bridge_registers apb_pclk {u_apb_bridge.req_addr* u_apb_bridge.req_wdata*
-    u_apb_bridge.req_write* u_apb_bridge.request* u_apb_bridge.u_apb_reset.*}]
-set bridge_from_core [bridge_registers clk {u_apb_bridge.rdata_hold* u_apb_bridge.error_hold*
-    u_apb_bridge.acknowledge* u_core_reset.*}]
+# The flow writes its SDC anew after each stage, and scan replacement swaps
+# these registers, which empties a -from list that names them. The flow
+# therefore bounds the crossing from clock to clock.
+if {[info exists bridge_by_clock]} {
+    set bridge_from_apb [get_clocks apb_pclk]
+    set bridge_from_core [get_clocks clk]
+} else {
+    set bridge_from_apb [bridge_registers apb_pclk {u_apb_bridge.req_addr* u_apb_bridge.req_wdata*
+        u_apb_bridge.req_write* u_apb_bridge.request* u_apb_bridge.u_apb_reset.*}]
+    set bridge_from_core [bridge_registers clk {u_apb_bridge.rdata_hold* u_apb_bridge.error_hold*
+        u_apb_bridge.acknowledge* u_core_reset.*}]
+}
 
 # BRIDGE CROSSING
 # The APB bridge holds address, data and direction while its request and

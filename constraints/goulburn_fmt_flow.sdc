@@ -3,6 +3,7 @@
 # seen on scan_en) and the shift paths get no hold repair. The sign-off modes
 # hold both by case analysis.
 set scan_control_free 1
+set bridge_by_clock 1
 source constraints/goulburn_fmt_func.sdc
 
 # SCAN CONTROL

@@ -2,13 +2,14 @@ SHELL = /bin/bash
 SIGNOFF_CONFIG = signoff/goulburn_fmt.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all test ci function bench-c12 bench-c12-bad
+.PHONY: all test ci function bench-c12 bench-c12-bad bench-random bench-random-bad
 
 all: test
 
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # FUNCTION
 function:
@@ -27,6 +28,8 @@ test:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) bench-c12
 	$(MAKE) bench-c12-bad
+	$(MAKE) bench-random
+	$(MAKE) bench-random-bad
 
 ci: test
 
@@ -43,3 +46,41 @@ bench-c12-bad:
 	else \
 	    echo "bench-c12-bad: the 12-channel vectors failed on a 16-channel build, as they must"; \
 	fi
+
+# RANDOM START RUNS
+# The bench in design.json holds twelve runs at most and ten are taken, so it
+# carries two of the eight random-start runs and the other six run here.
+RANDOM_SIGNOFF_RUNS = random_together:1 random_apb_first:2
+RANDOM_RUNS = random_together:3 random_together:4 random_apb_first:5 random_apb_first:6 \
+	random_core_first:7 random_core_first:8
+RANDOM_PATCH = PATCH=tests/cases/random_start/unreset_station.sed PATCHED=rtl/fmt_regs.sv
+RANDOM_MISS = READ 00c): expected 00000000 mask ffffffff, received
+RANDOM_DIR ?= build/bench_random
+
+bench-random:
+	@failed=0; for run in $(RANDOM_RUNS); do \
+	    scripts/bench_random.sh $(RANDOM_DIR) $${run%:*} $${run#*:} || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-random: $$failed of $(words $(RANDOM_RUNS)) runs failed"; test $$failed -eq 0
+
+# With the reset of STATION taken out, every random-start run must fail on its
+# read of STATION, while a start from zero hides the loss. A run that claims a
+# random start from zero must fail too.
+bench-random-bad:
+	@missed=0; for run in $(RANDOM_SIGNOFF_RUNS) $(RANDOM_RUNS); do \
+	    log=$(RANDOM_DIR)/bad/$${run%:*}-$${run#*:}.log; \
+	    if $(RANDOM_PATCH) scripts/bench_random.sh $(RANDOM_DIR)/bad $${run%:*} $${run#*:}; then \
+	        echo "bench-random-bad: $$run passed without the STATION reset"; missed=$$((missed + 1)); \
+	    elif ! grep -q '$(RANDOM_MISS)' $$log; then \
+	        echo "bench-random-bad: $$run failed, but not on the STATION read"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	if ! $(RANDOM_PATCH) scripts/bench_random.sh $(RANDOM_DIR)/bad random_together zero; then \
+	    echo "bench-random-bad: the run from zero failed, so the miss is not the start state's"; missed=$$((missed + 1)); \
+	fi; \
+	if scripts/bench_random.sh $(RANDOM_DIR) random_together zero-as-random || \
+	        ! grep -q "bench's own registers start at zero" $(RANDOM_DIR)/random_together-zero-as-random.log; then \
+	    echo "bench-random-bad: a zero start passed as a random one"; missed=$$((missed + 1)); \
+	fi; \
+	if [ $$missed -eq 0 ]; then echo "bench-random-bad: every bad input failed, as it must"; \
+	else echo "bench-random-bad: $$missed bad inputs not caught" >&2; exit 1; fi

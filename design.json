@@ -34,7 +34,9 @@
     "seconds": 40,
     "plusargs": ["+test=sustained", "+test=phases", "+test=pps_missing", "+test=pps_displaced",
                  "+test=beat_faults", "+test=drop", "+test=reset_core", "+test=reset_apb",
-                 "+test=reset_bridge", "+test=apb"]
+                 "+test=reset_bridge", "+test=apb",
+                 "+test=random_together +start=random +verilator+rand+reset+2 +verilator+seed+1",
+                 "+test=random_apb_first +start=random +verilator+rand+reset+2 +verilator+seed+2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/goulburn_fmt_model.py",

@@ -31,6 +31,8 @@ The testbench instantiates the block once as ``dut``, at ``CHANNELS`` = 16. A bu
      - checks the AXI4-Stream rules and the frame length, and matches every transferred beat against ``frames.txt``
    * - watchdog
      - ends the run with ``BENCH FAIL`` when it runs 900 ``clk`` cycles longer than ``pins.txt``
+   * - start check
+     - with ``+start=random``, prints a 64-bit word of the testbench that has no initializer and ends the run with ``BENCH FAIL`` when it reads zero, so that a run meant to start from Verilator's random reset cannot start from zero unnoticed
 
 Scan is held off in every run: ``scan_mode``, ``scan_en`` and ``scan_in`` are 0.
 
@@ -160,7 +162,7 @@ A ``must`` frame must be received whole and in order. A ``may`` frame, which a r
 Runs
 ----
 
-Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10 ``apb_pclk`` cycles from cycle 0. The filter bank sends random samples at 16 channels, with a beat in every cycle and the phase stepping 0, 8, 0 and so on, apart from the gaps, faults and restarts named below. The runs that need a new second load the epoch number 74,998 or 74,999 with ``TIME_LOAD``, so that the wrap comes within a few epochs instead of after 75,000.
+Every run apart from the random-start runs starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10 ``apb_pclk`` cycles from cycle 0. The filter bank sends random samples at 16 channels, with a beat in every cycle and the phase stepping 0, 8, 0 and so on, apart from the gaps, faults and restarts named below. The runs that need a new second load the epoch number 74,998 or 74,999 with ``TIME_LOAD``, so that the wrap comes within a few epochs instead of after 75,000.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +174,8 @@ Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10
      - 10,000
      - ``STATION``, ``USER`` and the time loaded, then ``ENABLE``. Five frames, an on-time 1PPS at the wrap, and two full threshold sets, each written during an epoch and committed before the next start. ``fs_tready`` is high on exactly 60% of the cycles in a shuffled order. The state, the event counters and two channels' counts are read at the end. Prints ``frame_cycles`` and ``ready_pct``.
    * - ``phases``
-     - 54,225
-     - The 1PPS edge on the phase-0 beat, on the phase-8 beat, in a one-cycle gap after each of them and in a three-cycle gap, each position reached in turn by a resync or by clearing and setting ``ENABLE``. The counts are read after the first resync. A second threshold set is written across an epoch start, with ``COMMIT`` after it. Then 16 locks, one at each phase 0 to 15 (in the order 5, 10, 15 and so on in steps of 5), so that bank frames start in every lane 0 to 7. Each lock applies a new partial threshold set and a loaded seconds count at its first epoch, which is sent whole, and ``ENABLE`` is cleared in the next epoch. The bank pauses while the clear lands, sends one frame start, at which the block stops, and resumes at the new phase only after ``ENABLE`` has been set again. After three of the stops and after the last one, every count of both streams is read between two reads of ``COUNT_SECOND``.
+     - 55,330
+     - The 1PPS edge on the phase-0 beat, on the phase-8 beat, in a one-cycle gap after each of them and in a three-cycle gap, each position reached in turn by a resync or by clearing and setting ``ENABLE``. The counts are read after the first resync. A second threshold set is written across an epoch start, with ``COMMIT`` after it. Then 16 locks, one at each phase 0 to 15 (in the order 5, 10, 15 and so on in steps of 5), so that bank frames start in every lane 0 to 7. Each lock applies a new partial threshold set and a loaded seconds count at its first epoch, which is sent whole, and ``ENABLE`` is cleared in the next epoch. The bank pauses while the clear lands, sends one frame start, at which the block stops, and resumes at the new phase only after ``ENABLE`` has been set again. After three of the stops and after the last one, every count of both streams is read between two reads of ``COUNT_SECOND``. Three other stops (before the locks at phases 15, 2 and 11) are read inside the stop window: ``STATUS`` while the bank is idle after the stop, with ``LOCKED`` still set and ``BAD_BEAT`` cleared, then ``STATUS`` and ``EVENTS1`` after ``ENABLE`` is set again, after one beat at the new phase followed by a gap (one fault, ``LOCKED`` still set) and after the bank resumes (two faults, locked at the new phase). After the last stop ``STATUS`` is read with the bank idle (``LOCKED`` set) and again after the bank resumes at its own phase (``LOCKED`` clear, no fault).
    * - ``pps_missing``
      - 9,562
      - No edge at the first wrap, then an on-time edge at the second. ``MISSING`` in ``STATUS`` and its W1C clear, the missing-second count in ``EVENTS1``, the header flag, ``SECONDS``, and every count of both streams between two reads of ``COUNT_SECOND`` after each wrap.
@@ -199,7 +201,37 @@ Every run starts with ``rst_n`` low for 40 cycles and ``apb_presetn`` low for 10
      - 13,100
      - ``ENABLE`` written while ``tim_pps`` is high, so the first edge comes from the next pulse. Errors for unmapped addresses and for channels at or above ``CHANNELS``, writes to read-only registers ignored, a threshold written without ``COMMIT``, a count read across a second boundary bracketed by ``COUNT_SECOND``, ``COMMIT`` close to an epoch start, a ``BAD_BEAT`` W1C write while faults arrive in every cycle, and a ``COMMIT`` written four cycles after the start that takes the previous request.
 
-The ten runs took 3.6 s of simulation together in the ``signoff`` run (its figure ``rtl_simulation_s``), against the 40 s allowed, and the whole bench check took about 18 s with the Verilator build.
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+Verilator starts every variable at zero unless told otherwise, so the runs above only show that the resets clear an all-zero state. The three cases below start from Verilator's random reset instead (``+verilator+rand+reset+2 +verilator+seed+N`` on a build with ``--x-initial unique``). Every register of the block, the SRAM contents and the testbench's own variables without an initializer then start from values fixed by the seed, and ``+start=random`` arms the start check. Each case applies both resets at their minimum length (32 ``clk`` cycles and 8 ``apb_pclk`` cycles), makes an access in the first cycle after the later one, and reads the reset value of every register, all 64 thresholds and counts included. It then loads the time 74,999 and runs two epochs on the reset thresholds with an on-time wrap, so the first frame checks the committed thresholds and the count reads after the wrap check every channel's counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+     - Resets
+   * - ``random_together``
+     - 7,080
+     - both from cycle 0, the core reset ending last, with a ``READ_OK`` of ``ID`` in the first cycle after it
+   * - ``random_apb_first``
+     - 7,110
+     - the APB reset alone from cycle 0, then the core reset alone from cycle 30, with the core still in its random state until then, and a ``READ_OK`` in the first cycle after it
+   * - ``random_core_first``
+     - 7,110
+     - the core reset alone from cycle 0, then the APB reset alone from cycle 40, with the APB side in its random state until then, and a ``READ`` of ``ID`` in the first ``apb_pclk`` cycle after it
+
+The bench in ``design.json`` holds twelve runs at most and the ten runs above take ten of them. It therefore carries ``random_together`` with seed 1 and ``random_apb_first`` with seed 2, and ``make bench-random`` runs the other six in CI: ``random_together`` with seeds 3 and 4, ``random_apb_first`` with seeds 5 and 6, and ``random_core_first`` with seeds 7 and 8. ``scripts/bench_random.sh`` builds the RTL and the testbench with Verilator and ``--x-initial unique``, the same option that ``signoff`` passes to its own bench build, and passes a run only when its last line is ``BENCH PASS``. These six runs count for neither coverage nor mutants.
+
+``make bench-random-bad`` builds a copy of the RTL in which ``STATION`` keeps its value during reset (``tests/cases/random_start/unreset_station.sed`` applied to ``fmt_regs.sv``) and runs all eight seeded runs on it. Each must fail on its read of ``STATION`` after the reset, and each did, reading for example 68ab377b (seed 1) and 25dcaf4c (seed 2) where 0 is expected. The same copy must pass ``random_together`` from an all-zero start, because 0 is the reset value of ``STATION`` and a zero start hides the lost reset. A run with ``+start=random`` from an all-zero start must be failed by the start check.
+
+We also ran the three cases with both resets shortened to 1 and 1, 2 and 1, and 8 and 2 cycles, from seeds 1 to 8 each, on a copy of the vectors outside ``tests/cases``. All 72 runs passed. Every register with a reset, in both domains, is cleared by its synchronized reset as soon as that falls, or at the first clock edge while it is low, so a short reset clears a random start as well as a long one. The minimum lengths come from the bridge handshake with an access in flight, which these runs never place inside a reset (see "What is not covered").
+
+Bench time
+~~~~~~~~~~
+
+The twelve runs took 5.1 s of simulation together in the ``signoff`` run (its figure ``rtl_simulation_s``), against the 40 s allowed, and the whole bench check took 46 s with the Verilator build on three cores.
 
 The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/``, which ``model/gen_cases.py`` always writes at 12 channels. It needs a build with ``+define+FMT_CHANNELS=12``, so it is not in the bench list. ``make bench-c12`` builds the testbench at 12 channels and runs it in CI, and ``make bench-c12-bad`` shows that the same vectors fail on a 16-channel build (see "What is not covered").
 
@@ -233,6 +265,12 @@ The findings of the design review (Goulburn-FMT design review) map to the runs a
    * - R4, reset racing the bridge
      - ``reset_bridge``, ``reset_core``, ``reset_apb``
      - each reset in each of 24 cycles of a read and of a write, the outcome held to those allowed and the next access checked, and accesses inside a core reset ending with ``apb_pslverr``
+   * - resets of minimum length, alone and together, from a random start state
+     - ``random_together``, ``random_apb_first``, ``random_core_first``
+     - eight seeds over the three orders of the resets, every register's reset value read and two frames and every count compared after them
+   * - the stop window of ``ENABLE``
+     - ``phases``
+     - ``STATUS`` and ``EVENTS1`` read with the bank idle after a stop, after one beat at a new phase and after the frame start that clears ``LOCKED``
    * - R8, ``ENABLE`` during a high ``tim_pps``
      - ``apb``
      - no epoch starts on the level, the first frame follows the next edge
@@ -257,19 +295,21 @@ What is not covered
 
 - ``c12_split`` is not run by ``signoff``. Listed as an ``[[extra_bench]]`` with ``defines = ["FMT_CHANNELS=12"]``, it passes in the coverage check, which builds the RTL from its sources with the define. The mutant check reads the RTL once through Yosys at 16 channels and builds the extra bench against that netlist, so the run fails there with no mutant on (frame 0 beat 2 shows ``CHANNELS`` 16 against 12) and the whole check fails. The run is therefore made by ``scripts/bench_c12.sh``, a Verilator build of the RTL and the testbench with ``-DFMT_CHANNELS=12`` that passes only when the run's last line is ``BENCH PASS``. It counts for neither coverage nor mutants.
 - At 16 channels an epoch starts inside a beat only after a lock at a phase that is not a multiple of 8, which only the lock sweep of ``phases`` and the last lock of ``beat_faults`` produce.
-- ``LOCKED``, ``BAD_BEAT`` and the fault count are not read between a clear of ``ENABLE`` and the next lock, apart from the sticky bit that faults had set before the clear. In the RTL, ``RUNNING`` clears at the bank frame where the block stops but ``LOCKED`` clears only at the next frame start of the old lock, and beats up to that one are still judged against the old lock. With the bank idle after the stop, ``STATUS`` reads 0x200 (``LOCKED``) where the model expects 0, and when the bank resumes at another phase with ``ENABLE`` set again, two beats are counted as faults and set ``BAD_BEAT``, where the model counts none. The specification says that ``LOCKED`` clears at the bank frame where the clear takes effect, and the runs leave these reads out until that is decided.
+- The stop window is read only at 16 channels and only after stops at which the bank pauses. The model refuses a 1PPS edge inside the window and a clear of ``ENABLE`` before the first epoch, because the specification does not say what either does, so no run has them.
 - Scan is never enabled, so ``scan_mode``, ``scan_en`` and the bypass of the reset synchronizers are not exercised here.
 - No run lasts a full second of 75,000 epochs. The wraps come from loaded epoch numbers, so the 26-bit counts, the 16-bit event counters and the sequence number never wrap.
 - ``EPOCH_LOAD`` values of 75,000 and more are not written.
 - The APB master is always well behaved: no access without a setup phase, no change of address during an access, no ``apb_penable`` without ``apb_psel``.
 - ``apb_prdata`` is checked only when an access ends, and ``apb_pready`` is not checked outside an access.
-- Each race in ``reset_bridge`` sees one phase between the clocks, and resets shorter than the minimum are not applied.
+- Each race in ``reset_bridge`` sees one phase between the clocks. Resets shorter than the minimum were applied only from a random start with no access in flight, where they pass like the minimum ones, so no run shows that the minimum lengths are needed.
+- Eight seeds of Verilator's two-state random reset are a small sample of start states. In ``random_core_first`` the APB side runs from its random state for about 40 cycles while the core domain is out of reset. The specification does not say what an APB side that was never reset may do, and the model expects the core registers to keep their reset values, which they did in both seeds.
+- ``signoff``'s gate-level check adds random starts of its own to every run. How they combine with the seeds given in the two random-start entries of ``bench.plusargs`` was not examined, and that check was not run here.
 - The checks for unknown values cannot fire in Verilator, which has two states, so they cannot fail in any run of ``signoff``. The testbench has not been run in a four-state simulator.
 
 Results
 -------
 
-We ran ``signoff run signoff/goulburn_fmt.toml --only lock,design,bench`` on the RTL and the vectors as they stand. The design and bench checks pass, with every run ending in ``BENCH PASS``.
+We ran ``signoff run signoff/goulburn_fmt.toml --only bench,coverage`` on the RTL and the vectors as they stand, on three cores. Both checks pass, with every run ending in ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -281,56 +321,70 @@ We ran ``signoff run signoff/goulburn_fmt.toml --only lock,design,bench`` on the
      - APB accesses
    * - ``sustained``
      - pass
-     - 0.18 s
+     - 0.28 s
      - 5, 0
      - 82
    * - ``phases``
      - pass
-     - 1.12 s
+     - 1.70 s
      - 23, 0
-     - 362
+     - 392
    * - ``pps_missing``
      - pass
-     - 0.22 s
+     - 0.25 s
      - 5, 0
      - 93
    * - ``pps_displaced``
      - pass
-     - 0.40 s
+     - 0.58 s
      - 8, 0
      - 53
    * - ``beat_faults``
      - pass
-     - 0.36 s
+     - 0.41 s
      - 6, 0
      - 61
    * - ``drop``
      - pass
-     - 0.26 s
+     - 0.36 s
      - 4, 0
      - 14
    * - ``reset_core``
      - pass
-     - 0.24 s
+     - 0.22 s
      - 3, 1
      - 28
    * - ``reset_apb``
      - pass
-     - 0.19 s
+     - 0.18 s
      - 3, 0
      - 19
    * - ``reset_bridge``
      - pass
-     - 0.35 s
+     - 0.53 s
      - 2, 1
      - 301
    * - ``apb``
      - pass
-     - 0.33 s
+     - 0.29 s
      - 7, 0
      - 58
+   * - ``random_together`` (seed 1)
+     - pass
+     - 0.23 s
+     - 2, 0
+     - 121
+   * - ``random_apb_first`` (seed 2)
+     - pass
+     - 0.12 s
+     - 2, 0
+     - 121
 
-The times are those of the simulation binary alone, as ``signoff`` logged them, 3.6 s together. The ``sustained`` run gives ``frame_cycles`` 1600 and ``ready_pct`` 60.
+The times are those of the simulation binary alone, as ``signoff`` logged them with three runs at a time, 5.1 s together. The ``sustained`` run gives ``frame_cycles`` 1600 and ``ready_pct`` 60.
+
+``make bench-random`` passes its six runs, each with 2 whole frames and 121 APB accesses, and ``make bench-random-bad`` sees all of its bad inputs fail.
+
+The reads of the stop window in ``phases`` pass on the RTL. We also ran the same scenario on vectors written by the previous model, in which ``LOCKED`` cleared at the stop and the window counted no fault. It fails at the first read inside the window (``STATUS`` 0x20a where that model expects 0x002) and at every later one, until the run stops after ten errors.
 
 An earlier version of the register file failed seven of these runs. Every run resets both domains from cycle 0, and Verilator starts every register at 0, so the output of each reset synchronizer was already low when ``rst_n`` fell and never had a falling edge. The shadow thresholds, which have an asynchronous reset on a gated clock, saw neither a reset edge nor a clock edge and kept 0 instead of 0x20. The first failure was in ``pps_missing`` at cycle 2220 (frame 0 beat 29, expected ``d5db79dff4ffa535``, received ``d5df7ddff5fff575``), and ``COUNT_A[1]`` read 0x640 where the model expects 0x4AA. The register file now enables those gates while the core is in reset. Note that any register with an asynchronous reset and a clock that stops during reset has the same hazard in a two-state simulation, and in the netlist runs from a random start.
 
@@ -341,9 +395,9 @@ To see that ``c12_split`` checks the per-channel switch, we ran it on two altere
 Mutants
 ~~~~~~~
 
-``signoff run signoff/goulburn_fmt.toml --only mutants,coverage`` passes. Of the draw over all modules, 27 of 30 mutants are caught (one more was proved equivalent and replaced), and 19 of 20 in control logic. Lines are 100% covered (577 of 577) and branches 99.6% (237 of 238, the scan-mode arm of ``fmt_reset_sync``). The lock sweep of ``phases`` catches a stuck bit of the frame split and a lock that survives a stop with ``ENABLE`` set again, and the count reads of ``pps_missing`` catch a channel count that never restarts.
+``signoff run signoff/goulburn_fmt.toml --only mutants`` passes, in 269 s on three cores with the twelve runs. Of the draw over all modules, 27 of 30 mutants are caught (one more was proved equivalent and replaced), and 19 of 20 in control logic (one more, the reset term in the enable of a corner-turn hold gate, was proved equivalent). The coverage check of the run above gives 100% of lines (578 of 578) and 99.6% of branches (237 of 238, the scan-mode arm of ``fmt_reset_sync``). The lock sweep of ``phases`` catches a stuck bit of the frame split and a lock that survives a stop with ``ENABLE`` set again, and the count reads of ``pps_missing`` catch a channel count that never restarts.
 
-Four mutants survive, and no run at the ports can tell them from the RTL within the specification:
+Four mutants survive, and no run at the ports can tell them from the RTL within the specification. The two lost resets among them survive the random-start runs too, for the reasons given:
 
 - ``beat_phase`` of stream A's input stage without a reset. It is loaded from the reset pin register at the first ``clk`` edge of a reset, and while the reset lasts nothing that reads it is out of reset.
 - The first register of the request synchronizer without a reset. The APB side drops the request within one ``apb_pclk`` cycle of the core reset, so the register is low again long before the 32 cycles of the shortest core reset end.

@@ -23,8 +23,15 @@ START_OPS = 60          # first access after the resets at cycle 0
 TAIL = 1000
 MASK = 0xFFFFFFFF
 COUNT_STAGES = (1, 8, 15)
+WINDOW_STAGES = (2, 9, 14)
 RUNS = ['sustained', 'phases', 'pps_missing', 'pps_displaced', 'beat_faults', 'drop', 'reset_core', 'reset_apb',
-        'reset_bridge', 'apb']
+        'reset_bridge', 'apb', 'random_together', 'random_apb_first', 'random_core_first']
+CORE_RESET_MIN = 32
+APB_RESET_MIN = 8
+APB_RESET_END = 22      # first apb_pclk cycle after a minimum APB reset, in clk cycles from its CYCLE
+# Runs made for a random start state: the core reset and the APB reset of
+# minimum length at these cycles, in place of the usual resets from cycle 0.
+START_RESETS = {'random_together': (0, 0), 'random_apb_first': (30, 0), 'random_core_first': (0, 40)}
 SIZED_RUNS = {'c12_split': 12}  # runs of a build with a channel count of their own
 
 
@@ -55,8 +62,14 @@ class Case:
         while phase not in self.phase_cycle:
             self.phase_cycle.append(phase)
             phase = (phase + 8) % channels
-        self.op('RST_CORE', at=0, length=40, comment='both resets from cycle 0')
-        self.op('RST_APB', at=0, length=10)
+        if name in START_RESETS:
+            core, apb = START_RESETS[name]
+            note = 'minimum resets from a random start state'
+            self.op('RST_CORE', at=core, length=CORE_RESET_MIN, comment=note if core <= apb else '')
+            self.op('RST_APB', at=apb, length=APB_RESET_MIN, comment=note if apb < core else '')
+        else:
+            self.op('RST_CORE', at=0, length=40, comment='both resets from cycle 0')
+            self.op('RST_APB', at=0, length=10)
         self.apb_cursor = START_OPS
 
     # PINS
@@ -357,15 +370,19 @@ def lock_sweep(case, first, epochs):
                    comment=f'lock {stage}: next lock at phase {phase}')
         case.thresholds(case.random_thresholds(4))
         stop = stop_at_frame(case, clear)
-        case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT | CTRL_TIME_LOAD, at=stop + 30, exact=True)
-        restart = stop + 80
-        edge = restart + 120
+        if stage in WINDOW_STAGES:
+            restart = stop_window(case, stop, stage, phase)
+            edge = case.apb_cursor + 60
+        else:
+            case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT | CTRL_TIME_LOAD, at=stop + 30, exact=True)
+            restart = stop + 80
+            case.start_bank(restart, phase)
+            edge = restart + 120
         if stage in COUNT_STAGES:
             case.read(ADDR_COUNT_SECOND, comment=f'lock {stage}: counts of the second ended by ENABLE')
             case.read_counts()
             case.read(ADDR_COUNT_SECOND)
             edge = case.apb_cursor + 60
-        case.start_bank(restart, phase)
         case.send(edge)
         case.pulse(edge, note=f'lock {stage}: first edge after the lock at phase {phase}')
         case.send(edge + 8)
@@ -377,13 +394,38 @@ def lock_sweep(case, first, epochs):
     # first sample after the stop before the counts are read.
     case.send_frames(first + FRAMES_PER_EPOCH + 1)
     stop = stop_at_frame(case, case.epoch_frame(first, 1) + 300)
-    case.start_bank(stop + 40)
-    case.send(stop + 400)
-    case.stop_bank(stop + 400)
-    case.read(ADDR_COUNT_SECOND, at=stop + 60, comment='counts of the last second, ended by ENABLE')
+    case.read(ADDR_STATUS, at=stop + 20, comment='last stop: LOCKED held while the bank is idle')
+    case.start_bank(stop + 100)
+    case.send(stop + 460)
+    case.stop_bank(stop + 460)
+    case.read(ADDR_STATUS, at=stop + 130, comment='LOCKED cleared at the first frame start, no fault')
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_COUNT_SECOND, comment='counts of the last second, ended by ENABLE')
     case.read_counts()
     case.read(ADDR_COUNT_SECOND)
     return case.apb_cursor + TAIL
+
+
+def stop_window(case, stop, stage, phase):
+    # The old lock holds until its next frame start. The bank stays idle for
+    # the first reads, sends one beat at the new phase, pauses again, and then
+    # goes on, so that its next beat is the frame start that clears LOCKED.
+    case.read(ADDR_STATUS, at=stop + 20, comment=f'lock {stage}: stop window, bank idle')
+    case.write(ADDR_STATUS, 0x8)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT | CTRL_TIME_LOAD)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_EVENTS1)
+    single = case.apb_cursor + 20
+    case.start_bank(single, phase)
+    case.send(single + 1)
+    resume = single + 120
+    case.send(resume, pause=set(range(single + 1, resume)))
+    case.read(ADDR_STATUS, at=single + 30, comment=f'lock {stage}: one beat at phase {phase} inside the window')
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_STATUS, at=resume + 30, comment=f'lock {stage}: window closed, locked at phase {phase}')
+    case.read(ADDR_EVENTS1)
+    case.write(ADDR_STATUS, 0x8)
+    return resume
 
 
 def stop_at_frame(case, cycle):
@@ -839,6 +881,54 @@ def run_apb(case):
     case.read(ADDR_CTRL)
     case.stop_bank(start[7])
     return start[7] + TAIL
+
+
+def run_random_start(case):
+    rng = case.rng
+    seconds = rng.getrandbits(32)
+    core, apb = START_RESETS[case.name]
+    core_end = core + CORE_RESET_MIN
+    apb_end = apb + APB_RESET_END
+    if core_end >= apb_end:
+        case.apb_cursor = core_end
+        case.op('READ_OK', ADDR_ID, at=core_end, exact=True, comment='access in the first cycle after the core reset')
+    else:
+        case.apb_cursor = apb_end
+        case.read(ADDR_ID, at=apb_end, exact=True, comment='access in the first apb_pclk cycle after the APB reset')
+    for addr in (ADDR_CTRL, ADDR_STATUS, ADDR_STATION, ADDR_USER, ADDR_SEC_LOAD, ADDR_EPOCH_LOAD, ADDR_SECONDS,
+                 ADDR_EPOCH, ADDR_SEQUENCE, ADDR_EVENTS0, ADDR_EVENTS1, ADDR_COUNT_SECOND):
+        case.read(addr, comment='reset values' if addr == ADDR_CTRL else '')
+    for stream in (0, 1):
+        for channel in range(case.channels):
+            case.read(thresh_addr(stream, channel))
+    case.read_counts()
+
+    # two epochs on the reset thresholds, with the counts of the first read after the wrap
+    case.start_bank(case.apb_cursor)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='first epoch 74999, then an on-time wrap')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 3 * 1600)
+    first = case.frame_at(edge)
+    start = [case.epoch_frame(first, epoch) for epoch in range(3)]
+    case.pulse(case.on_time(start[1]), note='on time for the wrap')
+    case.read(ADDR_COUNT_SECOND, at=start[1] + 40, comment='every count of second S')
+    case.read_counts()
+    case.read(ADDR_COUNT_SECOND)
+    case.read(ADDR_SECONDS)
+    case.read(ADDR_SEQUENCE)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_EVENTS0)
+    case.read(ADDR_EVENTS1)
+    case.stop_bank(start[2])
+    return start[2] + TAIL
+
+
+run_random_together = run_random_apb_first = run_random_core_first = run_random_start
 
 
 def run_c12_split(case):

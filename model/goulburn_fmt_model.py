@@ -384,6 +384,7 @@ class CoreRun:
         self.committed = [[THRESH_RESET] * channels, [THRESH_RESET] * channels]
         self.sets = 0
         self.locked = False
+        self.stopping = False
         self.expected = 0
         self.running = False
         self.epoch = None
@@ -557,12 +558,22 @@ class CoreRun:
         self.snapshot()
         self.running = False
         self.epoch = None
-        self.locked = False
+        self.stopping = True
         self.pending_edge = None
         self.frame_epoch = None
         self.timeline.append((k, 'disable'))
 
+    # The lock outlives the stop by one bank frame, whatever ENABLE does in
+    # between, and the beats up to that frame start are judged against it.
+    def unlock(self, k):
+        self.locked = False
+        self.stopping = False
+        self.timeline.append((k, 'unlock'))
+
     def frame_start(self, k):
+        if self.stopping:
+            self.unlock(k)
+            return False
         if not self.regs.enable:
             self.disable(k)
             return False
@@ -660,6 +671,8 @@ class CoreRun:
         if edge and self.regs.enable:
             if not self.locked:
                 raise ModelRefusal(f'1PPS edge at {k} after ENABLE but before the lock')
+            if self.stopping:
+                raise ModelRefusal(f'1PPS edge at {k} after ENABLE but before the old lock has cleared')
             self.pending_edge = k
             self.timeline.append((k, 'edge'))
 

@@ -7,8 +7,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import goulburn_fmt_model as model  # noqa: E402
 from goulburn_fmt_model import (  # noqa: E402
-    ADDR_CTRL, ADDR_EPOCH_LOAD, ADDR_EVENTS0, ADDR_SEC_LOAD, CTRL_ENABLE, CTRL_TIME_LOAD, FLAG_DROPPED,
-    FLAG_MISSING, FLAG_RESYNC, FLAG_TIME_LOADED, ModelRefusal, Operation, Pins,
+    ADDR_CTRL, ADDR_EPOCH_LOAD, ADDR_EVENTS0, ADDR_EVENTS1, ADDR_SEC_LOAD, ADDR_STATUS, CTRL_ENABLE,
+    CTRL_TIME_LOAD, FLAG_DROPPED, FLAG_MISSING, FLAG_RESYNC, FLAG_TIME_LOADED, ModelRefusal, Operation, Pins,
 )
 
 failures = []
@@ -101,6 +101,32 @@ for release in range(2600, 2820, 20):
         outcomes.append('refused')
 check('uncertain drop refused', outcomes[0] == 'kept' and outcomes[-1] == 'dropped' and 'refused' in outcomes,
       ' '.join(outcomes))
+
+# STOP WINDOW
+# ENABLE is cleared at 900 while the bank pauses, and the phase-0 beat at 924 stops the block. The old lock
+# holds through a beat at phase 4 and until its next frame start at 1300, and both beats are faults.
+rng = random.Random(9)
+length = 1600
+beats = dict([(k, 8 * (k % 2)) for k in range(16, 896)] + [(924, 0), (1100, 4)]
+             + [(k, 12 - 8 * (k % 2)) for k in range(1300, 1400)])
+valid = [int(k in beats) for k in range(length)]
+phase = [beats.get(k, 0) for k in range(length)]
+pps = [int(300 <= k < 320) for k in range(length)]
+pins = Pins(valid, phase, [rng.getrandbits(64) for _ in range(length)], list(valid), list(phase),
+            [rng.getrandbits(64) for _ in range(length)], pps, [1] * length)
+ops = start_ops() + [Operation(900, 'WRITE', ADDR_CTRL, 0), Operation(960, 'READ', ADDR_STATUS),
+                     Operation(1000, 'WRITE', ADDR_CTRL, CTRL_ENABLE), Operation(1040, 'READ', ADDR_EVENTS1),
+                     Operation(1140, 'READ', ADDR_STATUS), Operation(1180, 'READ', ADDR_EVENTS1),
+                     Operation(1440, 'READ', ADDR_STATUS), Operation(1480, 'READ', ADDR_EVENTS1)]
+result = model.GoulburnFmtModel(16, scenarios=0).run(pins, ops)
+reads = [op.expect for op in result.ops if op.kind == 'READ']
+check('LOCKED held after the stop, faults in the window', reads == [0x200, 0, 0x208, 0x10000, 0x208, 0x20000],
+      ' '.join(f'{value:x}' for value in reads))
+events = [item[:3] if item[1] == 'lock' else item[:2] for item in result.timeline
+          if item[1] in ('disable', 'unlock', 'lock')]
+check('old lock cleared at its next frame start, new lock after it',
+      [item[1] for item in events] == ['lock', 'disable', 'unlock', 'lock'] and events[-1] == (1301, 'lock', 4),
+      str(events))
 
 # APB TIMING
 # A read of the sequence number across an epoch start depends on when the access lands.

@@ -1,0 +1,1 @@
+s/^      station <= '0;$/      station <= station;/

@@ -1,0 +1,263 @@
+Goulburn-FMT integration notes
+==============================
+
+Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two revisions ship. They differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
+
+The block is not signed off yet. In run 19 setup missed by 0.169 ns at the slow corner in func on three internal paths, one macro address pin was 0.8 ps over its slew limit, and five register outputs were over their capacitance limit. Every figure below is marked with the run whose database it was taken from, and the view figures come from views built on run 19's base database.
+
+Views
+-----
+
+``make views`` writes one set for each revision into ``build/views/base`` and ``build/views/revb``, from the revision's final database in the flow's work area. ``make views REVISIONS=base`` builds the base alone. None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``goulburn_fmt.gds``
+     - copy of the flow's ``6_final.gds`` (top cell ``goulburn_fmt``, standard cells and SRAM layouts merged, no shape on TopMetal2)
+   * - abstract
+     - ``goulburn_fmt.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``: every pin and the two supply nets, and every layer from Metal1 to TopMetal1 obstructed over the whole block
+   * - timing models
+     - ``goulburn_fmt_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` in one OpenROAD session for each corner, with only that corner's Liberty loaded, that corner's SPEF and the func constraints without ``set_driving_cell``
+   * - netlist
+     - ``goulburn_fmt.v``
+     - copy of the flow's ``6_final.v``, with scan, clock tree and repair cells
+   * - parasitics
+     - ``goulburn_fmt_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - our own extraction of ``6_final.odb`` (see below)
+   * - constraints
+     - ``goulburn_fmt_func.sdc``, ``goulburn_fmt_shift.sdc``
+     - the mode's SDC under ``constraints/`` with every file that it sources written in line
+
+The SPEF files come from one extraction with the platform's OpenRCX rules, in the same way as ``flow/eco_extract.tcl`` makes them for the ECO. The rules are nominal, so the slow and fast copies carry sign-off's capacitance scale in their ``*C_UNIT`` line (1.12 and 0.88) and resistance is not scaled. These are not the flow's own ``6_final.spef``, which has the nominal scale only. On run 19 the three files were equal to sign-off's own extraction apart from the date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM
+     - Capacitance scale
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - 1.0
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88
+
+The constraint files still source the sign-off command's ``sdc.tcl``, which gives ``at_mean_arrival``. The port delays are therefore placed on the register nearest the mean clock arrival of the layout that is read, and the files need a database with its parasitics, not the netlist alone.
+
+On run 19's database the base set took 3 minutes 38 seconds at two threads (extraction 38 s, each timing model 45 to 70 s). The GDS is 61 MB, each SPEF 46 MB, the netlist 5.3 MB, each Liberty file 218 kB and the LEF 54 kB.
+
+``make check-views`` holds each set to the netlist: every file is there, each Liberty file holds exactly the cell ``goulburn_fmt`` at its corner's voltage and temperature with every port of the netlist, the LEF has every port as a pin on the die edge and the supply pins on TopMetal1 only, each corner has one SPEF at its scale, the GDS has the LEF's outline, the frame stream is on the revision's side, and OpenROAD reads the LEF and the three Liberty files. ``make check-views-bad`` shows it failing on copies with a missing SPEF, a LEF without ``fs_tvalid``, a Liberty file without ``scan_in[3]``, the slow model under the fast name, and the base's views checked against revision B's side.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models hold setup and hold arcs from the inputs to ``clk`` or ``apb_pclk``, clock-to-output arcs as tables over the load, and min and max clock tree path arcs on both clocks. They are written in mode func with ``scan_mode`` and ``scan_en`` held low.
+
+- ``set_driving_cell`` is left out because the model counts the driver into every arc. With it, the slow model of run 19 had a clock tree path and a clock-to-output 55 ps longer, and a hold arc on ``pfb_a_data[58]`` 0.124 ns shorter.
+- The SDC's derates, clock uncertainty and port delays do not enter the arcs. The slow model of run 19 was written once more without derates, without uncertainty and with another filter-bank budget, and its arcs were the same. The top applies its own derates and uncertainty to the block.
+- ``scan_en``, ``scan_mode`` and ``scan_out`` have no arcs in func, and neither have ``apb_paddr[1:0]``, which the block does not read. There is no model of mode shift (see Scan).
+- ``rst_n`` and ``apb_presetn`` have a setup arc only. It comes from the bound of one period that the SDC sets on the reset paths, and hold is not checked on them.
+- ``VDD`` and ``VSS`` are listed as inputs without arcs, since OpenSTA writes no supply pins. The chip's netlist must not connect them as signals.
+- OpenSTA writes the cell's ``area`` without its semicolon. OpenSTA, OpenROAD and Yosys (``read_liberty -lib``) read the files as written.
+
+Pins
+----
+
+Pins on the north and south edges are Metal2 (0.3 x 1.0 um, on a 0.48 um grid in x), and pins on the east and west edges are Metal3 (1.0 x 0.3 um, on a 0.42 um grid in y). Positions below are pin centres from the base's LEF of run 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge
+     - Position
+   * - ``pfb_a_valid``, ``pfb_a_phase[3:0]``, ``pfb_a_data[63:0]``
+     - 69
+     - north
+     - x = 49.92 to 1,743.36 um, west to east in that order, lanes in bit order
+   * - ``clk``
+     - 1
+     - north
+     - x = 1,783.20 um
+   * - ``pfb_b_valid``, ``pfb_b_phase[3:0]``, ``pfb_b_data[63:0]``
+     - 69
+     - north
+     - x = 1,823.04 to 3,516.48 um, as stream A
+   * - ``tim_pps``
+     - 1
+     - south
+     - x = 364.80 um
+   * - ``fs_tdata[63:0]``, ``fs_tvalid``, ``fs_tlast``, ``fs_tready``
+     - 67
+     - base: east
+     - y = 21.42 to 201.18 um
+   * -
+     -
+     - revision B: south
+     - within the eastern 600 um (x of 2,966.40 um and more), in the order of the registers behind them; the positions are in the revision's LEF
+   * - ``rst_n``, ``apb_*``
+     - 84
+     - west
+     - y = 31.50 to 561.54 um
+   * - ``scan_mode``, ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 22
+     - west
+     - y = 567.84 to 701.82 um
+
+The output registers and the ``fs_tready`` register sit within about 200 um of the south-east corner, so both revisions' frame stream pins are near them.
+
+Port budgets
+------------
+
+The budgets are the external delays that the block was closed with. They count from the mean clock arrival at the block's registers, so the top's part of a path, from its register's clock to the block's pin or back, must fit in the budget after the top's clock has been balanced to the block (see Clock insertion delay). Minimum delays are 0 ns. In its own sign-off every port was driven by an ``sg13g2_buf_4`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, func
+     - Output, func
+     - Shift
+   * - ``pfb_*``
+     - ``clk``
+     - 3.6 ns
+     -
+     - 10 ns
+   * - ``tim_pps``
+     - ``clk``
+     - 4.0 ns
+     -
+     - 10 ns
+   * - ``fs_*``, base
+     - ``clk``
+     - 3.2 ns
+     - 3.2 ns
+     - 10 ns
+   * - ``fs_*``, revision B
+     - ``clk``
+     - 4.4 ns
+     - 4.4 ns
+     - 10 ns
+   * - ``apb_*``
+     - ``apb_pclk``
+     - 8.0 ns
+     - 8.0 ns
+     - 10 ns
+   * - ``scan_in[9:1]``, ``scan_out[9:0]``
+     - ``clk``
+     - 2.08 ns
+     - 2.08 ns
+     - 10 ns
+   * - ``scan_in[0]``
+     - ``apb_pclk``
+     - 5.0 ns
+     -
+     - 10 ns
+   * - ``rst_n``, ``apb_presetn``
+     - asynchronous
+     -
+     -
+     - 10 ns
+
+``clk`` runs at 8.3333 ns and ``apb_pclk`` at 20 ns in func, both at 40 ns in shift, with 0.24 ns of setup and 0.05 ns of hold uncertainty. In func the scan ports are held to a quarter of their clock's period, since the 10 ns of shift do not fit the core period. ``scan_mode`` and ``scan_en`` are held low in func and have no budget there.
+
+Clock insertion delay
+---------------------
+
+The block's tree starts at the ``clk`` pin on the north edge and has its own trunk along the long axis. The top must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion delay, and ``apb_pclk`` likewise. The port budgets count from the mean arrival, so that is the figure to balance against. OpenROAD's tree builder reads the models' clock tree path arcs unless it is given ``-no_insertion_delay``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` tree path, min to max (model)
+     - ``clk`` mean arrival
+     - ``clk`` latest arrival, clock check
+     - ``apb_pclk`` tree path, min to max (model)
+     - ``apb_pclk`` mean arrival
+   * - slow
+     - 1.483 to 1.980 ns
+     - 1.680 ns
+     - 2.193 ns
+     - 0.472 to 0.520 ns
+     - 0.484 ns
+   * - typical
+     - 0.982 to 1.294 ns
+     - 1.109 ns
+     - 1.409 ns
+     - 0.311 to 0.343 ns
+     - 0.319 ns
+   * - fast
+     - 0.689 to 0.923 ns
+     - 0.784 ns
+     - 0.923 ns
+     - 0.223 to 0.245 ns
+     - 0.229 ns
+
+Every figure in the table is from run 19's base database. The model and mean figures come from the views (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 19. They are larger because that check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, scales resistance as well as capacitance (``scripts/extract_corners.tcl``), and reads the kit's own copy of the standard-cell Liberty, a later release than the platform's copy that the flow, sign-off and the views read. The model's arcs have neither driver nor derate.
+
+Revision B keeps the base's tree. Its figures were not measured here.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps, 2.2 um wide, running north to south from y = 11.1 to 722.2 um. Each net has 47 full-height straps at a pitch of 75.6 um, VSS from x = 22.58 um and VDD from x = 60.38 um (left edges), so the nets alternate every 37.8 um. Each net has two shorter TopMetal1 shapes more, over the macro rows, from the macros' own grid. The rails, Metal5 straps and the macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are reached from TopMetal1 inside the block.
+
+The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in run 19). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
+
+In run 19 the static IR drop inside the block was 0.105% on VDD and 0.123% on VSS, with the grid fed over every TopMetal1 strap (sign-off's default) at 73.03 mW in the sustained workload at typical. The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two registers on its own clock (``fmt_reset_sync``). The minimum lengths cover the other domain's synchronizer and the return of the bridge handshake to idle. They are derived in the specification (section "Minimum reset lengths") and stated in the interface document (section "Resets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles (267 ns)
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 8 ``apb_pclk`` cycles (160 ns)
+
+A reset of one domain alone leaves the other domain running. A release may come at any time relative to the clock, because the synchronizers retime it. The block's constraints bound the path from each reset pin to its registers to one period of its clock, with clock latency ignored, and check no hold on it. In mode shift ``scan_mode`` bypasses the synchronizers, and the tester drives both resets directly.
+
+Scan
+----
+
+The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 772 or 773 flops (773 in chain 0, run 19). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
+
+- In functional use the chip holds ``scan_mode`` and ``scan_en`` low. ``scan_in`` may be tied or left to the test controller.
+- In mode shift the tester drives ``clk`` and ``apb_pclk`` from one 25 MHz source (40 ns), with ``scan_mode`` and ``scan_en`` high, and every port has 10 ns of the period outside the block.
+- The chains were flushed on run 19's final netlist by ``make checks`` (every chain shifts).
+- The timing models cover func only. Shift timing at the top must be done with the block's netlist, its SPEF and ``goulburn_fmt_shift.sdc``, or with a model written from that SDC, which ``make views`` does not write.
+
+What was not checked
+--------------------
+
+- DRC ran with the kit's main deck only. The density rules and the kit's extra rule sets were not run. The block holds filler cells but no metal fill, so density must be met at chip level.
+- Every timing figure that passes through the SRAMs rests on the kit's Liberty models of ``RM_IHPSG13_1P_512x32_c2_bm_bist``, which we have not checked against the macro's layout or by simulation. That includes the block's setup slack, the macros' hold repair and the arcs of the timing models on the read path to the frame stream.
+- ``make check-views`` checks that the views are complete and agree with the netlist in ports, pins, corners and outline. It does not time the models against the flat block, and no top has yet been timed with them.
+- Revision B's views were not built for this issue of the notes, because its database was not yet available.

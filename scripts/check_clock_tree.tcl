@@ -34,7 +34,8 @@ if {[info exists ::env(LIMITS)] && $::env(LIMITS) ne ""} {
 }
 
 # LIBRARIES
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The platform's copy of the standard cells, which the flow and sign-off read.
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram RM_IHPSG13_1P_512x32_c2_bm_bist
 switch $corner {

@@ -10,7 +10,7 @@ FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: synth floorplan place place-image cts route eco gds route-image signoff early check-floorplan \
-	check-floorplan-bad check-routed check-routed-bad
+	check-floorplan-bad check-routed check-routed-bad channel-usage channel-usage-bad
 
 # STAGES
 synth:
@@ -136,3 +136,17 @@ check-routed-bad:
 # Placement density by region of the floorplan (design review R3)
 region-density: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/region_density.tcl
+
+# Global-route usage by layer in the inner channel between the macro rows
+# (flow/macros.tcl on the frozen outline), from the router's guides
+CHANNEL_BOX = 932.6 202.7 2779.1 275.9
+
+channel-usage:
+	python3 scripts/channel_usage.py $(FLOW_RESULTS)/route.guide --box $(CHANNEL_BOX)
+
+channel-usage-bad:
+	@if python3 scripts/channel_usage.py tests/cases/channel_usage_bad.guide --box $(CHANNEL_BOX); then \
+	    echo "channel-usage-bad: a guide line with four fields passed" >&2; exit 1; \
+	else \
+	    echo "channel-usage-bad: the malformed guide failed, as it must"; \
+	fi

@@ -54,8 +54,10 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-# Timing-driven global placement stays off, as in the scan flows that are
-# known to work on this kit. Setup is repaired after placement instead.
+# Timing-driven global placement stays off. Measured on this design, it
+# placed with +0.566 ns of setup against +0.176 ns, but pulled logic into
+# the inner channel and left 7 global-route overflows there, against none
+# (runs 22 and 21).
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,3 +1,45 @@
+# MACRO ADDRESS BUFFERS
+# The macros allow 0.6 ns of slew on their inputs at the slow corner. Each
+# address pin is driven by its bank's address select, an sg13g2_o21ai_1 that
+# has no stronger size, so the pin follows the slew of the read address tree
+# behind it (1.1 ns on run 19). That tree is within the standard cells' own
+# limit and the select's net is short, so repair_design leaves both. Every
+# address pin gets a buffer of its own beside it.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set address_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_ADDR* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "macro_address_buffer_$address_buffers"]
+        set buffered [odb::dbNet_create $block "macro_address_$address_buffers"]
+        $iterm disconnect
+        $iterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [$inst getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr address_buffers
+    }
+}
+if {$address_buffers != 72} {
+    error "place_repair.tcl: $address_buffers macro address pins buffered, not 72"
+}
+global_connect
+puts "Macro address buffers: $address_buffers"
+
 # SETUP REPAIR AFTER PLACEMENT
 # The stock placement step repairs slew and load only. Setup is repaired here,
 # before legalization, against the project's SDC as it stands, so that the

@@ -55,7 +55,7 @@ set frozen_core {10.08 11.34 3556.32 721.98}
 check {[setting DIE_AREA] eq $frozen_die} "die area setting [setting DIE_AREA] is the frozen $frozen_die"
 check {[setting CORE_AREA] eq $frozen_core} "core area setting [setting CORE_AREA] is the frozen $frozen_core"
 check {[setting SCAN_CHAINS] == 10} "scan chain target [setting SCAN_CHAINS] is 10"
-check {[setting GPL_TIMING_DRIVEN] == 0} "timing-driven placement is off with scan"
+check {[setting GPL_TIMING_DRIVEN] == 0} "timing-driven placement is off (it overflowed the inner channel)"
 
 # FLOORPLAN
 set floorplan_db [odb::dbDatabase_create]

@@ -35,3 +35,23 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan: $replaced flops replaced by scan flops"
+
+# CAPTURE REGISTERS
+# Each macro's capture registers drive the read data up to about 900 um along
+# the inner channel to the beat register's select. Extracted, those nets came
+# to 378 fF (run 19) and 400 fF (run 23) against the 300 fF that
+# sg13g2_sdfrbpq_1 allows, far above the estimates that the repair works
+# from, so they are built at twice the drive.
+set capture_master [$db findMaster sg13g2_sdfrbpq_2]
+set captures 0
+foreach inst [$block getInsts] {
+    if {[string match {u_reorder_mem.g_bank*.capture*} [$inst getName]] &&
+        [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        $inst swapMaster $capture_master
+        incr captures
+    }
+}
+if {$captures != 256} {
+    error "scan_replace.tcl: $captures capture registers found, not 256"
+}
+puts "Scan: $captures capture registers at sg13g2_sdfrbpq_2"

@@ -95,13 +95,19 @@ for {set stage 0} {$stage < $::env(CLOCK_MEMORY_STAGES)} {incr stage} {
 set memory_tap [trunk_buffer clk_tap_memory $memory_x $memory_y $memory_net]
 
 # SINKS TO TAPS
+# The read issue's marker registers sit in the channel but feed the beat
+# register's selects at the east end, whose tap arrives about 0.7 ns before
+# the memory branch. On the memory branch they launched that much late and
+# set the worst setup paths (runs 19 and 23), so they stay on their quarter.
 set counts [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [centre $inst] x y
     set quarter [expr {min(3, max(0, int(4 * ($x - $core_left) / $core_width)))}]
+    set marker [expr {[string match {u_read_issue.mark_*} [$inst getName]] ||
+        [string match {u_read_issue.issued_*} [$inst getName]]}]
     if {[[$inst getMaster] isBlock] ||
-        ($x > $array_left && $x < $array_right && $y > $channel_bottom && $y < $channel_top)} {
+        (!$marker && $x > $array_left && $x < $array_right && $y > $channel_bottom && $y < $channel_top)} {
         set tap $memory_tap
     } else {
         set tap [lindex $taps $quarter]

@@ -51,8 +51,11 @@ foreach net [$block getNets] {
 # wires that the router draws again for the nets that the repair changes.
 # ECO_DESIGN_MARGIN and ECO_SETUP_MARGIN set them for a further round on an
 # already repaired database.
+# The setup margin covers what the rerouted nets cost after the round: its
+# own view read +0.108 ns and sign-off -0.169 ns on run 18, and +0.252 ns
+# against -0.073 ns on run 23.
 set design_margin 20
-set setup_margin 0.1
+set setup_margin 0.35
 if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
     set design_margin $::env(ECO_DESIGN_MARGIN)
 }

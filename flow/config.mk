@@ -75,7 +75,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 150
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_MEMORY_STAGES = 6
-export CLOCK_SPREAD = 0.5
+# Leaves are balanced on the placement estimate to within CLOCK_SPREAD of the
+# latest sink. Routed and extracted, the spread came out at 0.52 ns (run 19)
+# and 0.705 ns (run 23) for a spread of 0.5 ns, against the 0.6 ns limit.
+export CLOCK_SPREAD = 0.35
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05

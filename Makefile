@@ -10,6 +10,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/revb.mk
 
 # FUNCTION
 function:

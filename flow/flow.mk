@@ -72,9 +72,10 @@ route-image: gds
 
 # SIGN-OFF
 # The whole build from a clean checkout, then signoff and the project's own
-# checks. Every step runs even after a miss, and the target fails if any
-# failed. It takes hours, so it stays out of CI. SIGNOFF_ARGS=--record
-# writes runs/signoff.csv after a change that moves the main figures.
+# checks, for the base and then for revision B (flow/revb.mk). Every step
+# runs even after a miss, and the target fails if any failed. It takes
+# hours, so it stays out of CI. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -86,6 +87,13 @@ signoff:
 	$(MAKE) checks-bad || status=1; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) check-routed-bad || status=1; \
+	$(MAKE) revb || status=1; \
+	$(MAKE) revb-signoff || status=1; \
+	$(MAKE) revb-checks || status=1; \
+	$(MAKE) check-frozen || status=1; \
+	$(MAKE) check-frozen-bad || status=1; \
+	$(MAKE) check-routed-revb || status=1; \
+	$(MAKE) check-routed-revb-bad || status=1; \
 	exit $$status
 
 # CHECKS

@@ -1,0 +1,33 @@
+kind = "block"
+kit = "ihp-sg13g2"
+
+# PORTS
+# The framer of revision B takes 4.4 ns of the period on either side of the
+# frame stream. Listed ahead of the base limits, so this entry binds.
+[[timing.port]]
+name = ["fs_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+# ECO SIZE
+# At most 4% of the base's standard cells may be added, resized or moved.
+# The base count is 37,039 cells (placed_cells, antenna diodes included,
+# fill cells and macros not), from run 23's final database, and 4% of it is
+# 1,481.
+[[goal]]
+figure = "cells_added"
+max = 1481
+
+[[goal]]
+figure = "cells_resized"
+max = 1481
+
+[[goal]]
+figure = "cells_moved"
+max = 1481
+
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 1481

@@ -9,7 +9,7 @@ REVB_ORFS = REVB_SDC_FILE=$(REVB_SDC) $(ORFS) FLOW_VARIANT=revb
 REVB_SCRIPTS = flow/revb/pins.tcl flow/revb/eco.tcl flow/eco_extract.tcl $(REVB_SDC) \
     constraints/goulburn_fmt_func.sdc constraints/goulburn_fmt_clocks.sdc constraints/goulburn_fmt_crossings.sdc
 
-.PHONY: revb revb-signoff revb-checks check-frozen check-frozen-bad check-routed-revb check-routed-revb-bad
+.PHONY: revb revb-signoff revb-checks revb-image check-frozen check-frozen-bad check-routed-revb check-routed-revb-bad
 
 revb: $(REVB_GDS)
 
@@ -91,3 +91,9 @@ check-routed-revb-bad:
 revb-checks:
 	$(MAKE) checks FLOW_RESULTS=$(REVB_RESULTS) CHECKS_DIR=$(CHECKS_DIR)/revb \
 	    SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt
+
+# PICTURE OF THE SOUTH-EAST CORNER
+revb-image: $(REVB_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_image.py -rd gds=$(REVB_GDS) \
+	    -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(FLOW_WORK)/revb_south_east.png \
+	    -rd width=1600 -rd height=720 -rd box=2900,0,3566.4,300

@@ -34,8 +34,16 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_out
 # EXCEPTIONS
 # Scan enable deselects every functional D input while shifting, so only the
 # bridge paths that end on a D pin keep the functional crossing exceptions.
-# The chain path through the lockup latch ends on a scan data pin and is
-# timed in full.
-set bridge_into_core [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]
+# It also holds the register file's clock gates open through their test
+# enable, so their GATE pins are not read either and join the D pins. The
+# chain path through the lockup latch ends on a scan data pin and is timed
+# in full.
+set register_gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" u_regs.*]
+if {[llength $register_gates] == 0} {
+    error "shift: no clock gate of the register file found"
+}
+set bridge_into_core [concat \
+    [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"] \
+    [get_pins -of_objects $register_gates -filter "lib_pin_name == GATE"]]
 set bridge_into_apb [get_pins -of_objects [all_registers -clock apb_pclk] -filter "lib_pin_name == D"]
 source constraints/goulburn_fmt_crossings.sdc

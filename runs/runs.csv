@@ -19,3 +19,8 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18,routed (ECO on run 16),-0.169,-0.31,0.054,0,0,,one ECO round on run 16; 62 buffers; 622 nets rerouted; flow's final report +0.37 ns; sign-off slow corner (slack and electrical only); 1 slew miss (0.596 against 0.595 ns) and 5 capacitance misses (capture registers)
 19,routed (make signoff from a clean checkout),-0.169,-0.31,0.054,0,0,1453143 (58%),runs 16 and 18 rebuilt from a clean clone of 73bd428 in 119 minutes with the same databases; full sign-off: 25 checks pass; setup open (3 endpoints); 1 slew and 5 capacitance misses at slow and 2 at typical; DRC main deck clean; LVS clean
 20,routed (ECO on run 16; not adopted),-0.323,-0.34,0.054,0,0,1453183 (58%),two ECO rounds with the drive strength step (90 upsized; 741 and 23 nets rerouted); flow's final report +0.20 ns; no slew miss and 1 capacitance miss (302.2 fF) at sign-off (slack and electrical only)
+21,global route (not continued),0.493,0,0.025,0,,1459340 (58%),header register; slew 20% and load 25% margins; setup margin 0.5 ns; frozen outline; flow's view at global route; 6 slew misses (macro A_ADDR 0.60 to 0.66 ns); channel usage Metal2 to Metal5 13.7/35.2/8.6/57.0%; detailed routing stopped at 40%
+22,global route failed,,,,7,,,run 21 with GPL_TIMING_DRIVEN=1; placed +0.566 ns against +0.176 ns; 7 overflows in the inner channel (GRT-0116); not adopted
+23,routed (make signoff from a clean checkout),-0.073,-0.07,0.059,0,0,1460965 (58%),clean clone of 0ef71e1 (address buffers); 26 checks pass; 0 slew misses; 2 capacitance misses (capture registers 362.8 fF); own clock check skew 0.705 ns over 0.6
+24,placement (stopped),,,,,,,clean clone of 8e79fa2 (capture registers at sdfrbpq_2); stopped for the next change
+25,placement (stopped),,,,,,,clean clone of 39c2655 (marker registers on their quarter tap; ECO setup margin 0.35 ns); stopped for the next change

@@ -24,3 +24,4 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 23,routed (make signoff from a clean checkout),-0.073,-0.07,0.059,0,0,1460965 (58%),clean clone of 0ef71e1 (address buffers); 26 checks pass; 0 slew misses; 2 capacitance misses (capture registers 362.8 fF); own clock check skew 0.705 ns over 0.6
 24,placement (stopped),,,,,,,clean clone of 8e79fa2 (capture registers at sdfrbpq_2); stopped for the next change
 25,placement (stopped),,,,,,,clean clone of 39c2655 (marker registers on their quarter tap; ECO setup margin 0.35 ns); stopped for the next change
+26,routed (make signoff from a clean checkout; revision B on it),0.229,0,-0.021,0,0,1458440 (58%),clean clone of 564aa52; 26 checks pass; setup met everywhere; 2 capacitance misses at slow (hold8321 305.7 fF; A_DOUT[20] 65.28 fF); hold in shift at fast -0.021 ns on clock gate enables (removed by the shift SDC of 1b1f963: slack 39 of 39 on the same database); own checks pass (clk skew 0.505 ns); revision B: 0 cells changed

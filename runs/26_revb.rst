@@ -25,7 +25,7 @@ Sign-off (``signoff run signoff/goulburn_fmt_revb.toml`` in full, both modes, th
    goals: cells_added 0, cells_resized 0, cells_moved 0, cells_changed 0 (at most 1481, 4% of run 23's count)
    SIGNOFF OPEN goulburn_fmt_revb (not signed off): 28 passed; open: electrical
 
-The effective SDC of the run shows the frame stream at 4.4 ns (``set_input_delay 4.400000 ... [get_ports {fs_tready}]``, ``set_output_delay 4.400000 ... [get_ports {fs_tdata[0]}]``), so the revision's port entry binds, and ``lock`` passed in the helper's run on run 19's database (it is not applicable in a clone without the locked copy beside it).
+The effective SDC of the run shows the frame stream at 4.4 ns (``set_input_delay 4.400000 ... [get_ports {fs_tready}]``, ``set_output_delay 4.400000 ... [get_ports {fs_tdata[0]}]``), so the revision's port entry binds, and ``lock`` passed in a run of the revision's sign-off on run 19's database during its development (it is not applicable in a clone without the locked copy beside it).
 
 .. list-table:: Worst paths of revision B by mode and corner
    :header-rows: 1

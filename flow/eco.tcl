@@ -177,11 +177,51 @@ proc eco_drive_strength {} {
 }
 set ::eco_upsized 0
 
+global_route -start_incremental
+# LOAD SPLIT ON THE EXTRACTED VIEW
+# repair_design judges each net by its own estimate, not by the extracted
+# files read above. On run 26 two driver pins were over their load limit in
+# this stage's report before the repair and still over at sign-off after it:
+# hold8321/X (sg13g2_dlygate4sd3_1, which has no larger size; 306 fF against
+# 300 fF over about 680 um to four address gates) and bank 5 A_DOUT[20]
+# (65.3 fF against the macro's 64 fF to its capture register 215 um away).
+# Each driver pin over its load limit on the extracted view gets a buffer
+# beside it that takes all of its loads: the driver then sees a short wire,
+# and the buffer has room for the long one. Nets that the ECO does not touch
+# keep these parasitics at sign-off, so the extracted view is the one to
+# judge them by.
+proc eco_load_split {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach pin [eco_violators max_capacitance] {
+        set iterm [eco_iterm $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            puts "ECO load split: $pin left to repair_design (not a driver pin)"
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set location [[$iterm getInst] getLocation]
+            lassign $location x y
+        }
+        set net [get_nets -of_objects [get_pins $pin]]
+        set buffer [insert_buffer -buffer_cell $::eco_split_cell -net $net \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name eco_load_split -net_name eco_load_split_net]
+        puts "ECO load split: $pin -> [[sta::sta_to_db_inst $buffer] getName] ($::eco_split_cell)"
+        incr split
+    }
+    puts "ECO load split: $split pins"
+    return $split
+}
+set ::eco_split_cell sg13g2_buf_4
+eco_load_split
+
 set drive_strength 0
 if {[info exists ::env(ECO_DRIVE_STRENGTH)]} {
     set drive_strength $::env(ECO_DRIVE_STRENGTH)
 }
-global_route -start_incremental
 if {$drive_strength} {
     # First on the extracted view: once repair_design has touched a net, its
     # estimate stands in for the extracted wire, and in the inner channel the

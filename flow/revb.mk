@@ -6,7 +6,7 @@ REVB_SDC = $(CURDIR)/constraints/goulburn_fmt_revb_func.sdc
 REVB_ODB = $(REVB_RESULTS)/6_final.odb
 REVB_GDS = $(REVB_RESULTS)/6_final.gds
 REVB_ORFS = REVB_SDC_FILE=$(REVB_SDC) $(ORFS) FLOW_VARIANT=revb
-REVB_SCRIPTS = flow/revb/pins.tcl flow/revb/eco.tcl flow/eco_extract.tcl $(REVB_SDC) \
+REVB_SCRIPTS = flow/revb/pins.tcl flow/revb/eco.tcl flow/revb/room.tcl flow/eco_extract.tcl $(REVB_SDC) \
     constraints/goulburn_fmt_func.sdc constraints/goulburn_fmt_clocks.sdc constraints/goulburn_fmt_crossings.sdc
 
 .PHONY: revb revb-signoff revb-checks revb-image check-frozen check-frozen-bad check-routed-revb check-routed-revb-bad

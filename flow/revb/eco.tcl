@@ -175,51 +175,14 @@ puts "revb eco.tcl: [llength $changed] cells added or resized"
 
 # LEGALIZATION
 # Fill cells give way only around the new and resized cells, and every
-# unchanged cell is LOCKED, so that the placer moves only those.
+# unchanged cell is LOCKED, so that the placer moves only those
+# (flow/revb/room.tcl).
+source [file join [file dirname [info script]] room.tcl]
 if {[llength $changed]} {
-    set reach 30000
-    set fill_rows {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            dict lappend fill_rows [[$inst getBBox] yMin] $inst
-        }
-    }
-    set cleared 0
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set left [expr {[$box xMin] - $reach}]
-        set right [expr {[$box xMax] + $reach}]
-        set bottom [expr {[$box yMin] - $reach}]
-        set top [expr {[$box yMax] + $reach}]
-        dict for {row fills} $fill_rows {
-            if {$row < $bottom || $row >= $top} {
-                continue
-            }
-            set kept {}
-            foreach fill $fills {
-                set fill_box [$fill getBBox]
-                if {[$fill_box xMax] > $left && [$fill_box xMin] < $right} {
-                    odb::dbInst_destroy $fill
-                    incr cleared
-                } else {
-                    lappend kept $fill
-                }
-            }
-            dict set fill_rows $row $kept
-        }
-    }
-    puts "revb eco.tcl: $cleared fill cells cleared"
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {![info exists is_changed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    puts "revb eco.tcl: [revb_clear_fill $changed 30000] fill cells cleared"
+    set locked [revb_lock_placed $changed]
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    revb_unlock $locked
     check_placement -verbose
 }
 
@@ -268,10 +231,7 @@ if {[dict size $touched]} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
     detailed_route {*}$route_args
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
+    revb_repair_antennas [dict values $touched] 10000 $route_args REVB_ANTENNA_FILLER_
     check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }
 

@@ -109,10 +109,13 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$route_args
+# Antenna diodes need room on the filled database (flow/revb/room.tcl).
+source [file join [file dirname [info script]] room.tcl]
+set frame_nets {}
+foreach entry $frame {
+    lappend frame_nets [[$block findBTerm [lindex $entry 0]] getNet]
 }
+revb_repair_antennas $frame_nets 10000 $route_args REVB_PINS_FILLER_
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_revb_pins_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

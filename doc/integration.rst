@@ -3,14 +3,9 @@ Goulburn-FMT integration notes
 
 Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two revisions ship. They differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
 
-Neither the base nor revision B is signed off yet. Run 26, a ``make signoff`` from a clean checkout, passed 26 of sign-off's checks on the base and failed two of them:
+Both revisions are signed off. Run 28, ``make signoff`` from a clean checkout of commit 585cf72, ended SIGNOFF PASS on the base (28 checks; setup +0.075 ns and hold +0.051 ns at worst, no pin over its slew or load limit). Revision B was built on run 28's base database at commit e7e9664, after a correction of the revision's own scripts (an antenna diode needed room on the filled database), and ended SIGNOFF PASS (29 checks; setup +0.076 ns, hold +0.051 ns). Run 28 is recorded in the project's run records.
 
-- At the slow corner two pins were over their load limit: ``hold8321/X`` with 305.7 fF against 300 fF, and ``u_reorder_mem.g_bank[5].u_sram.u_macro/A_DOUT[20]`` with 65.28 fF against 64 fF. The 64 fF limit is that of the SRAM's Liberty model.
-- In mode shift at the fast corner hold missed by 0.021 ns, from ``u_apb_bridge.req_write`` to the ``GATE`` pin of ``u_regs.u_station_gate`` (four clock gates of the register file missed, that one by the most). The miss has since been removed by a correction of the shift constraints, and a partial sign-off run of the timing checks on the same database passed 39 of 39 slack items.
-
-Revision B's sign-off on run 26 passed 28 checks, slack among them, and left one check open: electrical, on the same two load misses at the slow corner.
-
-Every figure below is marked with the run whose database it was taken from, and the view figures come from views built on run 26's databases.
+Every figure below is marked with the run whose database it was taken from, and the view figures come from views built on run 28's databases.
 
 Views
 -----
@@ -42,7 +37,7 @@ Views
      - ``goulburn_fmt_func.sdc``, ``goulburn_fmt_shift.sdc``
      - the mode's SDC under ``constraints/`` with every file that it sources written in line
 
-The SPEF files come from one extraction with the platform's OpenRCX rules, in the same way as ``flow/eco_extract.tcl`` makes them for the ECO. The rules are nominal, so the slow and fast copies carry sign-off's capacitance scale in their ``*C_UNIT`` line (1.12 and 0.88) and resistance is not scaled. These are not the flow's own ``6_final.spef``, which has the nominal scale only. On run 26 the three files of each revision were equal to sign-off's own extraction apart from the date line.
+The SPEF files come from one extraction with the platform's OpenRCX rules, in the same way as ``flow/eco_extract.tcl`` makes them for the ECO. The rules are nominal, so the slow and fast copies carry sign-off's capacitance scale in their ``*C_UNIT`` line (1.12 and 0.88) and resistance is not scaled. These are not the flow's own ``6_final.spef``, which has the nominal scale only. On run 28 the three files of each revision were equal to sign-off's own extraction apart from the date line.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +61,7 @@ The SPEF files come from one extraction with the platform's OpenRCX rules, in th
 
 The constraint files still source the sign-off command's ``sdc.tcl``, which gives ``at_mean_arrival``. The port delays are therefore placed on the register nearest the mean clock arrival of the layout that is read, and the files need a database with its parasitics, not the netlist alone.
 
-On run 26's database the base set took 3 minutes 58 seconds at two threads (extraction 42 s, each timing model 55 to 68 s). The GDS is 61 MB, each SPEF 46 MB, the netlist 5.3 MB, each Liberty file 218 kB and the LEF 54 kB. Revision B's set took 4 minutes 37 seconds (extraction 38 s, each timing model 65 to 79 s) while its sign-off ran beside it, and its files have the same sizes.
+On run 28's database the base set took about 3 minutes at two threads beside revision B's ECO (extraction under 40 s, each timing model 39 to 45 s). The GDS is 61 MB, each SPEF 46 MB, the netlist 5.3 MB, each Liberty file 218 kB and the LEF 54 kB. Revision B's set took about 3.5 minutes while its release run and another flow run went on beside it, and its files have the same sizes within 0.2%.
 
 ``make check-views`` holds each set to the netlist: every file is there, each Liberty file holds exactly the cell ``goulburn_fmt`` at its corner's voltage and temperature with every port of the netlist, the LEF has every port as a pin on the die edge and the supply pins on TopMetal1 only, each corner has one SPEF at its scale, the GDS has the LEF's outline, the frame stream is on the revision's side, and OpenROAD reads the LEF and the three Liberty files. ``make check-views-bad`` shows it failing on copies with a missing SPEF, a LEF without ``fs_tvalid``, a Liberty file without ``scan_in[3]``, the slow model under the fast name, and the base's views checked against revision B's side.
 
@@ -75,8 +70,8 @@ Timing models
 
 The models hold setup and hold arcs from the inputs to ``clk`` or ``apb_pclk``, clock-to-output arcs as tables over the load, and min and max clock tree path arcs on both clocks. They are written in mode func with ``scan_mode`` and ``scan_en`` held low.
 
-- ``set_driving_cell`` is left out because the model counts the driver into every arc. With it, the slow model of run 19 (not repeated on run 26) had a clock tree path and a clock-to-output 55 ps longer, and a hold arc on ``pfb_a_data[58]`` 0.124 ns shorter.
-- The SDC's derates, clock uncertainty and port delays do not enter the arcs. The slow model of run 19 was written once more without derates, without uncertainty and with another filter-bank budget, and its arcs were the same. This was not repeated on run 26. The top applies its own derates and uncertainty to the block.
+- ``set_driving_cell`` is left out because the model counts the driver into every arc. With it, the slow model of run 19 (not repeated on runs 26 or 28) had a clock tree path and a clock-to-output 55 ps longer, and a hold arc on ``pfb_a_data[58]`` 0.124 ns shorter.
+- The SDC's derates, clock uncertainty and port delays do not enter the arcs. The slow model of run 19 was written once more without derates, without uncertainty and with another filter-bank budget, and its arcs were the same. This was not repeated on runs 26 or 28. The top applies its own derates and uncertainty to the block.
 - ``scan_en``, ``scan_mode`` and ``scan_out`` have no arcs in func, and neither have ``apb_paddr[1:0]``, which the block does not read. There is no model of mode shift (see Scan).
 - ``rst_n`` and ``apb_presetn`` have a setup arc only. It comes from the bound of one period that the SDC sets on the reset paths, and hold is not checked on them.
 - ``VDD`` and ``VSS`` are listed as inputs without arcs, since OpenSTA writes no supply pins. The chip's netlist must not connect them as signals.
@@ -85,7 +80,7 @@ The models hold setup and hold arcs from the inputs to ``clk`` or ``apb_pclk``, 
 Pins
 ----
 
-Pins on the north and south edges are Metal2 (0.3 x 1.0 um, on a 0.48 um grid in x), and pins on the east and west edges are Metal3 (1.0 x 0.3 um, on a 0.42 um grid in y). Positions below are pin centres from the LEFs of run 26. The two revisions differ only in the frame stream pins.
+Pins on the north and south edges are Metal2 (0.3 x 1.0 um, on a 0.48 um grid in x), and pins on the east and west edges are Metal3 (1.0 x 0.3 um, on a 0.42 um grid in y). Positions below are pin centres from the LEFs of run 28 (each the same file as run 26's). The two revisions differ only in the frame stream pins.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +272,7 @@ In revision B the frame stream pins are Metal2 like the other south pins, at a p
      -
      -
 
-The output registers and their skid buffer sit within 250 um of the south-east corner in run 26, and the ``fs_tready`` register sat within about 200 um of it in run 19, so both revisions' frame stream pins are near them.
+The output registers and their skid buffer sit within 250 um of the south-east corner in run 26, at the same places in run 28, and the ``fs_tready`` register sat within about 200 um of it in run 19, so both revisions' frame stream pins are near them.
 
 Port budgets
 ------------
@@ -352,13 +347,13 @@ The block's tree starts at the ``clk`` pin on the north edge and has its own tru
    * - slow
      - 1.599 to 2.082 ns
      - 1.683 ns
-     - 2.277 ns
+     - 2.276 ns
      - 0.471 to 0.521 ns
      - 0.487 ns
    * - typical
-     - 1.043 to 1.349 ns
+     - 1.043 to 1.348 ns
      - 1.103 ns
-     - 1.452 ns
+     - 1.451 ns
      - 0.312 to 0.346 ns
      - 0.322 ns
    * - fast
@@ -368,18 +363,18 @@ The block's tree starts at the ``clk`` pin on the north edge and has its own tru
      - 0.225 to 0.248 ns
      - 0.231 ns
 
-Every figure in the table is from run 26's base database. The model and mean figures come from the views (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 26. They are larger because that check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, scales resistance as well as capacitance (``scripts/extract_corners.tcl``), and reads the kit's own copy of the standard-cell Liberty, a later release than the platform's copy that the flow, sign-off and the views read. The model's arcs have neither driver nor derate.
+Every figure in the table is from run 28's base database. The model and mean figures come from the views (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 28. They are larger because that check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, scales resistance as well as capacitance (``scripts/extract_corners.tcl``), and reads the kit's own copy of the standard-cell Liberty, a later release than the platform's copy that the flow, sign-off and the views read. The model's arcs have neither driver nor derate.
 
-Revision B keeps the base's tree. The timing models of its run 26 views give the same tree paths and mean arrivals as the base's, apart from a minimum ``clk`` tree path of 1.600 ns at slow. The clock check was not run on revision B.
+Revision B keeps the base's tree. The timing models of its run 28 views give the same tree paths and mean arrivals as the base's, apart from a minimum ``clk`` tree path of 1.600 ns at slow. The clock check on revision B (``make revb-checks`` in run 28) gave the base's insertion delays and a skew of 0.227 ns at fast.
 
 Power
 -----
 
 The block's supply pins are TopMetal1 straps, 2.2 um wide, running north to south from y = 11.1 to 722.2 um. Each net has 47 full-height straps at a pitch of 75.6 um, VSS from x = 22.58 um and VDD from x = 60.38 um (left edges), so the nets alternate every 37.8 um. Each net has two shorter TopMetal1 shapes more, over the macro rows, from the macros' own grid. The rails, Metal5 straps and the macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are reached from TopMetal1 inside the block.
 
-The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in either revision's GDS of run 26). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
+The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in either revision's GDS of run 28). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
 
-In run 26 the static IR drop inside the base was 0.117% on VDD and 0.134% on VSS, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default) at 74.81 mW in the sustained workload at typical. The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
+In run 28 the static IR drop inside the base was 0.117% on VDD and 0.134% on VSS, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default) at 74.81 mW in the sustained workload at typical. The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
 
 Resets
 ------
@@ -404,11 +399,11 @@ A reset of one domain alone leaves the other domain running. A release may come 
 Scan
 ----
 
-The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops (779 in chains 0 to 2, run 26). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
+The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops (779 in chains 0 to 2, run 28). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
 
 - In functional use the chip holds ``scan_mode`` and ``scan_en`` low. ``scan_in`` may be tied or left to the test controller.
 - In mode shift the tester drives ``clk`` and ``apb_pclk`` from one 25 MHz source (40 ns), with ``scan_mode`` and ``scan_en`` high, and every port has 10 ns of the period outside the block.
-- The chains were flushed on run 26's final netlist of the base by ``make checks`` (every chain shifts).
+- The chains were flushed on run 28's final netlist of the base by ``make checks`` (every chain shifts).
 - The timing models cover func only. Shift timing at the top must be done with the block's netlist, its SPEF and ``goulburn_fmt_shift.sdc``, or with a model written from that SDC, which ``make views`` does not write.
 
 What was not checked
@@ -417,4 +412,4 @@ What was not checked
 - DRC ran with the kit's main deck only, with the SRAM macros as black boxes. The density rules and the kit's extra rule sets were not run. The block holds filler cells but no metal fill, so density must be met at chip level.
 - Every timing figure that passes through the SRAMs rests on the kit's Liberty models of ``RM_IHPSG13_1P_512x32_c2_bm_bist``, which we have not checked against the macro's layout or by simulation. That includes the block's setup slack, the macros' hold repair, the 64 fF load limit of the macro outputs and the arcs of the timing models on the read path to the frame stream.
 - ``make check-views`` checks that the views are complete and agree with the netlist in ports, pins, corners and outline. It does not time the models against the flat block, and no top has yet been timed with them.
-- In run 26 the project's clock tree, four-state, scan shift and TopMetal2 checks ran on both revisions' layouts and netlists and passed (``make checks`` and ``make revb-checks``).
+- In run 28 the project's clock tree, four-state, scan shift and TopMetal2 checks ran on both revisions' layouts and netlists and passed (``make checks`` and ``make revb-checks``).

@@ -1,7 +1,7 @@
 name,figure,value
 goulburn_fmt,bench_frame_cycles,1600
 goulburn_fmt,bench_ready_pct,60
-goulburn_fmt,cell_area_um2,820682
+goulburn_fmt,cell_area_um2,820708
 goulburn_fmt,core_area_um2,2.5201e+06
 goulburn_fmt,die_area_um2,2.61531e+06
 goulburn_fmt,excepted_endpoints,15448
@@ -9,14 +9,14 @@ goulburn_fmt,exceptions,14
 goulburn_fmt,hold_slack_ns,0.050864
 goulburn_fmt,max_delays_ns,165
 goulburn_fmt,period_ns,8.3333
-goulburn_fmt,power_mw,74.8112
-goulburn_fmt,setup_slack_ns,0.229339
+goulburn_fmt,power_mw,74.8115
+goulburn_fmt,setup_slack_ns,0.07472
 goulburn_fmt,synth_cells,27808
 goulburn_fmt,timed_endpoints,45536
-goulburn_fmt,wire_length_um,2.50647e+06
+goulburn_fmt,wire_length_um,2.50596e+06
 goulburn_fmt_revb,bench_frame_cycles,1600
 goulburn_fmt_revb,bench_ready_pct,60
-goulburn_fmt_revb,cell_area_um2,820682
+goulburn_fmt_revb,cell_area_um2,820713
 goulburn_fmt_revb,cells_changed,0
 goulburn_fmt_revb,core_area_um2,2.5201e+06
 goulburn_fmt_revb,die_area_um2,2.61531e+06
@@ -25,8 +25,8 @@ goulburn_fmt_revb,exceptions,14
 goulburn_fmt_revb,hold_slack_ns,0.050864
 goulburn_fmt_revb,max_delays_ns,165
 goulburn_fmt_revb,period_ns,8.3333
-goulburn_fmt_revb,power_mw,74.8681
-goulburn_fmt_revb,setup_slack_ns,0.181139
+goulburn_fmt_revb,power_mw,74.8684
+goulburn_fmt_revb,setup_slack_ns,0.075638
 goulburn_fmt_revb,synth_cells,27808
 goulburn_fmt_revb,timed_endpoints,45536
-goulburn_fmt_revb,wire_length_um,2.52551e+06
+goulburn_fmt_revb,wire_length_um,2.525e+06

@@ -137,3 +137,7 @@ Release runs
 ------------
 
 ``signoff run signoff/goulburn_fmt.toml --release`` on run 28's base ended ``SIGNOFF PASS goulburn_fmt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` (the record compared with the figures that run 28 wrote).
+
+``signoff run signoff/goulburn_fmt_revb.toml --release`` on run 28's revision B (at e7e9664) ended ``SIGNOFF PASS goulburn_fmt_revb: 30 passed; not applicable: lock, rebuilt, levels, faults``.
+
+The hand-off views of both revisions were built on run 28's databases (``make views-base check-views-base``, ``make views-revb check-views-revb check-views-bad``): both sets pass ``check-views``, every bad input fails for its reason, the LEFs are the same files as run 26's, and each SPEF equals sign-off's extraction apart from its date line.

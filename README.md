@@ -27,7 +27,7 @@ The base, from run 28 (`make signoff` from a clean checkout of 585cf72) unless a
 |---|---|---|---|
 | frame rate in the sustained workload | 1 frame per 1,600 cycles | 1,600 cycles (`bench_frame_cycles`) | run 28, 585cf72 |
 | `fs_tready` in the sustained workload | 60% of cycles | 60% (`bench_ready_pct`) | run 28, 585cf72 |
-| testbench runs | all pass | 12 of 12 in `signoff`'s bench, 6 random-start runs and the 12-channel run beside it | run 28; `make test` at 9caaad8 |
+| testbench runs | all pass | 12 of 12 in `signoff`'s bench, 6 random-start runs and the 12-channel run beside it | run 28; `make test` at 6fcf1e2 |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | run 28, 585cf72 |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | run 28, 585cf72 |
 | cells | at most 56,000 | 27,808 at synthesis (25,872 logic cells), 36,988 standard cells placed | run 28, 585cf72 |
@@ -70,7 +70,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Use
 
-- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), the 12-channel run and the random-start reset runs, each with its bad input. `.ci/run` calls it. On this machine it took 13.9 minutes from a clean checkout with an empty HOME at commit 9caaad8, beside a sign-off run.
+- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), the 12-channel run and the random-start reset runs, each with its bad input. `.ci/run` calls it. On this machine it took 12.2 minutes from a clean checkout with an empty HOME at commit 6fcf1e2, beside a flow run.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`. `make channel-usage` measures the inner channel's global-route usage by layer.
 - `make signoff` rebuilds the base from a clean `build/flow` to GDS, runs `signoff run signoff/goulburn_fmt.toml` in full and the project's own checks, then builds revision B (`make revb`), runs `signoff run signoff/goulburn_fmt_revb.toml` and the checks on its layout, and compares the two databases (`make check-frozen`). In run 28 the base's part took 76 minutes to GDS and 20.5 minutes of sign-off, and revision B's 24 minutes of ECO and 19.5 minutes of sign-off, at 8 threads. It runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.

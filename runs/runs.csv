@@ -27,3 +27,4 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,routed (make signoff from a clean checkout; revision B on it),0.229,0,-0.021,0,0,1458440 (58%),clean clone of 564aa52; 26 checks pass; setup met everywhere; 2 capacitance misses at slow (hold8321 305.7 fF; A_DOUT[20] 65.28 fF); hold in shift at fast -0.021 ns on clock gate enables (removed by the shift SDC of 1b1f963: slack 39 of 39 on the same database); own checks pass (clk skew 0.505 ns); revision B: 0 cells changed
 27,routed (ECO and sign-off on a copy of run 26's routed database),0.075,0,0.051,0,0,1458467 (58%),b7c272b with the ECO's load split; 6 drivers over their load limit on the extracted view buffered; no pin over its load or slew limit; electrical failed only on run 26's stale pending rows; 28 checks pass
 28,routed (make signoff from a clean checkout; revision B on it),0.075,0,0.051,0,0,1458467 (58%),clean clone of 585cf72; SIGNOFF PASS at goulburn_fmt (28 checks; --release PASS); stages before the ECO equal to run 26; own checks pass (clk skew 0.504 ns); revision B stopped at 585cf72 (DPL-0036 on an antenna diode in the filled database) and at e7e9664 on the same base ended SIGNOFF PASS (29 checks; 1 antenna diode added)
+29,routed (make signoff of both revisions from a clean checkout),0.075,0,0.051,0,0,1458467 (58%),clean clone of e7e9664; SIGNOFF PASS at goulburn_fmt (28 checks) and goulburn_fmt_revb (29 checks); runs/signoff.csv equal to run 28's; make signoff exit 0 with every own check passing

@@ -11,7 +11,7 @@ Release 1.1 hands both revisions over, each signed off by `signoff`.
 - The base is from run 28, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 585cf72: SIGNOFF PASS at `goulburn_fmt`, with 28 checks passing, setup +0.075 ns and hold +0.051 ns at worst, and no pin over its slew or load limit. The `--release` run on the same database also ended SIGNOFF PASS (29 checks, the record among them).
 - Revision B is from the same clone. Run 28's own revision B step at 585cf72 stopped in its pin stage: an antenna diode found no free site on the base's filled database (DPL-0036). The revision's scripts were corrected at commit e7e9664, which changes only files that the revision B targets read, and `make revb`, its sign-off with `--record` and its own checks then ran on run 28's base database: SIGNOFF PASS at `goulburn_fmt_revb`, with 29 checks passing, no cell of the base resized or moved (one antenna diode added), and setup +0.076 ns at worst. Its `--release` run also ended SIGNOFF PASS (30 checks).
 
-A single `make signoff` of both revisions at e7e9664 was started after the correction (run 29); see `runs/28_signoff.rst` for whether it finished in this session.
+Run 29, `make signoff SIGNOFF_ARGS=--record` of both revisions from a clean checkout of e7e9664, then gave the same two SIGNOFF PASS verdicts, the same figures (its `runs/signoff.csv` equals run 28's byte for byte) and exit 0 with every own check passing (`runs/29_signoff.rst`).
 
 Closed in this release: the specification, the reference model, the RTL at 16 channels, the testbench with mutants, coverage, random-start resets and the stop window of `ENABLE`, the placed and routed layout with its GDS, timing in every mode and at every corner, slew and load limits, the clock tree within its limits, routing, antennas, IR drop, LVS, the kit's main DRC deck, revision B by ECO with its frozen-cell comparison, and the hand-off views of both revisions (`make views`, `doc/integration.rst`).
 

@@ -259,7 +259,51 @@ Clocks, resets and modes
 
 - Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns) and ``scan_mode`` and ``scan_en`` are high. In ``func`` both are low.
 - Each reset is asserted asynchronously and released through ``fmt_reset_sync``, two registers on its own clock. ``scan_mode`` bypasses the synchronizers.
-- Clock gates ``fmt_clock_gate`` (``sg13g2_slgcp_1``) cover the corner-turn hold words, the count snapshots and the register file. The capture registers are never gated. The gates' test enable is ``scan_en``.
+- Clock gates ``fmt_clock_gate`` (``sg13g2_slgcp_1``) cover every register group that loads in few cycles, as the table below lists. Each gate opens on its group's load condition and, where the group has a reset, also while ``rst_n`` is low, so that the group takes its reset at a clock edge even when the reset never falls. The gates' test enable is ``scan_en``.
+- The capture registers are never gated, and neither are the input stages and crossbars, which take new data in every cycle. The requantizer codes and the header register also load in every cycle. The corner turn's descriptor registers stay on the ungated clock, because synthesis shares them between the two streams only while their clocks are one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Gate opens on
+   * - corner-turn hold word of a channel
+     - one per channel
+     - the copy of a completed word
+   * - corner-turn shift word, position and fault bit of a channel
+     - one per channel
+     - a sample of the channel
+   * - corner-turn word count of a channel
+     - one per channel
+     - the channel's first mark or a completed word
+   * - running level count of a channel
+     - one per channel
+     - a restart or a counted high-magnitude sample
+   * - level count snapshot of a channel
+     - one per channel
+     - a restart
+   * - committed thresholds of a stream
+     - one per stream
+     - the commit beat
+   * - output FIFO entries
+     - one
+     - a beat into the FIFO
+   * - epoch, seconds, sequence, set and second counts
+     - one
+     - the first mark of an epoch or a stop (``ctl_first_hi``)
+   * - header descriptors of both buffers
+     - one
+     - a descriptor load
+   * - event counts
+     - one
+     - any counted event
+   * - register file words and shadow thresholds
+     - one per register
+     - a write to it
+   * - bridge read data and error holds
+     - one
+     - the core-side access (``req_valid``)
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

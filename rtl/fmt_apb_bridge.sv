@@ -18,6 +18,7 @@ module fmt_apb_bridge (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        req_valid,
   output logic        req_write,
   output logic [9:0]  req_addr,
@@ -146,11 +147,18 @@ module fmt_apb_bridge (
   end
 
   // Holds
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      rdata_hold <= rsp_rdata;
-      error_hold <= rsp_error;
-    end
+  logic response_clk;
+
+  fmt_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(req_valid),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rdata_hold <= rsp_rdata;
+    error_hold <= rsp_error;
   end
 
 endmodule

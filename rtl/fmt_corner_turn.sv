@@ -54,10 +54,32 @@ module fmt_corner_turn
     logic                 bad;
     logic                 complete;
     logic [31:0]          shift;
+    logic                 sample_clk;
+    logic                 word_clk;
     logic                 hold_clk;
     logic [HOLD_BITS-1:0] hold_word;
 
+    // CHANNEL CLOCKS
+    // Every gate is open during reset, so that its registers take their reset
+    // at a clock edge even when the reset never falls.
+    fmt_clock_gate u_sample_gate (
+      .clk(clk),
+      .enable(code_valid[c] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(sample_clk)
+    );
+
+    fmt_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(code_first[c] | complete | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
     // DESCRIPTOR
+    // Kept on the ungated clock, because both streams see the same
+    // descriptors and synthesis shares these registers between them only
+    // while their clocks are the same net.
     assign desc = code_upper[c] ? code_desc_hi[4:0] : code_desc_lo[4:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -69,10 +91,10 @@ module fmt_corner_turn
     end
 
     // S6 SHIFT WORD
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
       if (!rst_n) begin
         shift <= '0;
-      end else if (code_valid[c]) begin
+      end else begin
         shift <= {code_value[2*c +: 2], shift[31:2]};
       end
     end
@@ -82,21 +104,29 @@ module fmt_corner_turn
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        position <= '0;
-        word <= WORD_STOP;
-        bad <= 1'b0;
         complete <= 1'b0;
       end else begin
         complete <= code_valid[c] & ~code_first[c] & active & (position == 4'(SAMPLES_PER_WORD - 1));
-        if (code_valid[c]) begin
-          position <= code_first[c] ? 4'd1 : position + 4'd1;
-          bad <= code_bad | (bad & ~code_first[c] & (position != 4'd0));
-        end
-        if (code_first[c]) begin
-          word <= '0;
-        end else if (complete) begin
-          word <= word + 6'd1;
-        end
+      end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position <= '0;
+        bad <= 1'b0;
+      end else begin
+        position <= code_first[c] ? 4'd1 : position + 4'd1;
+        bad <= code_bad | (bad & ~code_first[c] & (position != 4'd0));
+      end
+    end
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= WORD_STOP;
+      end else if (code_first[c]) begin
+        word <= '0;
+      end else begin
+        word <= word + 6'd1;
       end
     end
 
@@ -105,8 +135,6 @@ module fmt_corner_turn
     // first mark in the copy cycle already belongs to the next word.
     assign copy[c] = complete & keep;
 
-    // The gate is open during reset, so that the hold word takes its reset at
-    // a clock edge even when the reset never falls.
     fmt_clock_gate u_hold_gate (
       .clk(clk),
       .enable(copy[c] | ~rst_n),

@@ -4,6 +4,7 @@ module fmt_epoch_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Beats and 1PPS
   input  logic        a_valid,
@@ -314,7 +315,20 @@ module fmt_epoch_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every load below (a start, a commit or the first mark of a second) comes
+  // with ctl_first_hi, so one gate opens on it alone. The gate is also open
+  // during reset, so that these registers take their reset at a clock edge
+  // even when the reset never falls.
+  logic time_clk;
+
+  fmt_clock_gate u_time_gate (
+    .clk(clk),
+    .enable(ctl_first_hi | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 17'd0;
       epoch_late <= 1'b0;
@@ -324,7 +338,6 @@ module fmt_epoch_ctrl
       sequenced <= 1'b0;
       sets <= 8'd0;
       count_second <= 32'd0;
-      desc_load <= 2'd0;
     end else begin
       if (started) begin
         epoch <= next_epoch;
@@ -340,6 +353,13 @@ module fmt_epoch_ctrl
       if (ctl_first_hi & ctl_desc_hi[DESC_SECOND]) begin
         count_second <= seconds;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_load <= 2'd0;
+    end else begin
       desc_load <= taken;
     end
   end
@@ -387,28 +407,43 @@ module fmt_epoch_ctrl
       end
     end
 
-    // The descriptor is loaded two cycles after the start, from the
-    // registers that the start has just updated.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        desc_seconds[32*b+:32] <= 32'd0;
-        desc_epoch[17*b+:17] <= 17'd0;
-        desc_sequence[32*b+:32] <= 32'd0;
-        desc_sets[8*b+:8] <= 8'd0;
-      end else if (desc_load[b]) begin
-        desc_seconds[32*b+:32] <= seconds;
-        desc_epoch[17*b+:17] <= epoch;
-        desc_sequence[32*b+:32] <= sequence_number;
-        desc_sets[8*b+:8] <= sets;
-      end
-    end
-
     assign buffer_tag[TAG_BITS*b+:TAG_BITS] = tag[b];
     assign desc_flags[5*b+:5] = flags[b];
   end
 
   assign buffer_filling = filling;
   assign buffer_full = full;
+
+  // DESCRIPTORS
+  // A descriptor is loaded two cycles after the start, from the registers
+  // that the start has just updated. Both share one gate, which is also open
+  // during reset.
+  logic desc_clk;
+
+  fmt_clock_gate u_desc_gate (
+    .clk(clk),
+    .enable((|desc_load) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_seconds <= '0;
+      desc_epoch <= '0;
+      desc_sequence <= '0;
+      desc_sets <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (desc_load[b]) begin
+          desc_seconds[32*b+:32] <= seconds;
+          desc_epoch[17*b+:17] <= epoch;
+          desc_sequence[32*b+:32] <= sequence_number;
+          desc_sets[8*b+:8] <= sets;
+        end
+      end
+    end
+  end
 
   // FLAGS FOR THE NEXT KEPT EPOCH
   always_ff @(posedge clk or negedge rst_n) begin

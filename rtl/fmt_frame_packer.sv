@@ -4,6 +4,7 @@ module fmt_frame_packer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // read side
   input  logic [255:0] cap_data,
@@ -47,6 +48,7 @@ module fmt_frame_packer
   logic                beat_last;
   logic [63:0]         beat_data;
   logic [64:0]         fifo_entry [FIFO_DEPTH];
+  logic                fifo_clk;
   logic [INDEX_BITS:0] write_pointer;
   logic [INDEX_BITS:0] read_pointer;
   logic                fifo_valid;
@@ -111,11 +113,17 @@ module fmt_frame_packer
 
   // OUTPUT FIFO (r4)
   // The read issue never has more beats in flight than free entries, so a
-  // write never finds the FIFO full.
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      fifo_entry[write_pointer[INDEX_BITS-1:0]] <= {beat_last, beat_data};
-    end
+  // write never finds the FIFO full. The entries share one gate, because
+  // synthesis maps the array to flops only while all its writes have one clock.
+  fmt_clock_gate u_fifo_gate (
+    .clk(clk),
+    .enable(beat_valid),
+    .test_enable(scan_en),
+    .gated_clk(fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    fifo_entry[write_pointer[INDEX_BITS-1:0]] <= {beat_last, beat_data};
   end
 
   assign fifo_valid = write_pointer != read_pointer;

@@ -26,6 +26,7 @@ module fmt_level_counter
     logic                  hit;
     logic                  restart;
     logic [COUNT_BITS-1:0] running;
+    logic                  running_clk;
     logic [COUNT_BITS-1:0] snapshot;
     logic                  snapshot_clk;
 
@@ -39,22 +40,31 @@ module fmt_level_counter
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counted <= 1'b0;
+      end else if (code_first[c]) begin
+        counted <= counted_next;
+      end
+    end
+
+    // The gates are open during reset, so that the count and the snapshot
+    // take their reset at a clock edge even when the reset never falls.
+    fmt_clock_gate u_running_gate (
+      .clk(clk),
+      .enable(restart | hit | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(running_clk)
+    );
+
+    always_ff @(posedge running_clk or negedge rst_n) begin
+      if (!rst_n) begin
         running <= '0;
+      end else if (restart) begin
+        running <= COUNT_BITS'(hit);
       end else begin
-        if (code_first[c]) begin
-          counted <= counted_next;
-        end
-        if (restart) begin
-          running <= COUNT_BITS'(hit);
-        end else if (hit) begin
-          running <= running + 1'b1;
-        end
+        running <= running + 1'b1;
       end
     end
 
     // SNAPSHOT
-    // The gate is open during reset, so that the snapshot takes its reset at
-    // a clock edge even when the reset never falls.
     fmt_clock_gate u_snapshot_gate (
       .clk(clk),
       .enable(restart | ~rst_n),

@@ -147,6 +147,7 @@ module fmt_regs
   logic [15:0] resync_count;
   logic [15:0] missing_count;
   logic [15:0] bad_beat_count;
+  logic        event_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,15 +155,30 @@ module fmt_regs
       status_resync <= 1'b0;
       status_drop <= 1'b0;
       status_bad_beat <= 1'b0;
-      drop_count <= '0;
-      resync_count <= '0;
-      missing_count <= '0;
-      bad_beat_count <= '0;
     end else begin
       status_missing <= (status_missing & ~(write_status & req_wdata[0])) | event_missing;
       status_resync <= (status_resync & ~(write_status & req_wdata[1])) | event_resync;
       status_drop <= (status_drop & ~(write_status & req_wdata[2])) | event_drop;
       status_bad_beat <= (status_bad_beat & ~(write_status & req_wdata[3])) | event_bad_beat;
+    end
+  end
+
+  // The four counts share a gate that opens on any event and during reset.
+  // A count whose own event is low adds zero in that cycle.
+  fmt_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_drop | event_resync | event_missing | event_bad_beat | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+      resync_count <= '0;
+      missing_count <= '0;
+      bad_beat_count <= '0;
+    end else begin
       drop_count <= drop_count + 16'(event_drop);
       resync_count <= resync_count + 16'(event_resync);
       missing_count <= missing_count + 16'(event_missing);

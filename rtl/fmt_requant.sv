@@ -4,6 +4,7 @@ module fmt_requant
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [CHANNELS-1:0]   slot_valid,
   input  logic [8*CHANNELS-1:0] slot_sample,
   input  logic [CHANNELS-1:0]   slot_first,
@@ -23,13 +24,23 @@ module fmt_requant
 );
 
   logic [8*CHANNELS-1:0] committed;
+  logic                  committed_clk;
   logic [2*CHANNELS-1:0] value_next;
 
   // COMMITTED SET
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open during reset, so that the set takes its reset at a
+  // clock edge even when the reset never falls.
+  fmt_clock_gate u_committed_gate (
+    .clk(clk),
+    .enable(slot_commit | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(committed_clk)
+  );
+
+  always_ff @(posedge committed_clk or negedge rst_n) begin
     if (!rst_n) begin
       committed <= {CHANNELS{THRESH_RESET}};
-    end else if (slot_commit) begin
+    end else begin
       committed <= thresh;
     end
   end

@@ -137,6 +137,7 @@ module goulburn_fmt
   fmt_epoch_ctrl u_epoch_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .a_valid(beat_a_valid),
     .a_phase(beat_a_phase),
     .b_valid(beat_b_valid),
@@ -272,6 +273,7 @@ module goulburn_fmt
   fmt_requant u_requant_a (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slot_valid(slot_a_valid),
     .slot_sample(slot_a_sample),
     .slot_first(slot_a_first),
@@ -293,6 +295,7 @@ module goulburn_fmt
   fmt_requant u_requant_b (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slot_valid(slot_b_valid),
     .slot_sample(slot_b_sample),
     .slot_first(slot_b_first),
@@ -466,6 +469,7 @@ module goulburn_fmt
   fmt_frame_packer u_frame_packer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cap_data(cap_data),
     .mark_valid(mark_valid),
     .mark_header(mark_header),
@@ -510,6 +514,7 @@ module goulburn_fmt
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),

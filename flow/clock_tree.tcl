@@ -124,10 +124,13 @@ dict for {name count} $counts {
 # The tree builder gave each gated net three levels below its gate, so that
 # the gated flops came 0.85 ns after the gate and the gate's enable lost that
 # much setup against flops of the same arrival. Each gated net gets two
-# levels instead: a strong buffer at the gate, which sg13g2_slgcp_1 is too
-# weak to spread (1.2 ns of slew was seen), and a buffer for every group of
-# at most 8 flops (the kit's fanout limit) along x.
-set leaf_master [$db findMaster sg13g2_buf_8]
+# levels instead: a buffer at the gate, which sg13g2_slgcp_1 is too weak to
+# spread (1.2 ns of slew was seen), and a leaf buffer for every group of at
+# most 8 flops (the kit's fanout limit) along x. The gate's buffer drives at
+# most 8 leaves or flops within a few rows, so it is sized like a leaf
+# unless it drives leaf buffers.
+set leaf_master [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set gate_master [$db findMaster $::env(CTS_GATE_BUFFER)]
 set gated_buffers 0
 set gates 0
 foreach inst [$block getInsts] {
@@ -136,7 +139,25 @@ foreach inst [$block getInsts] {
     }
     incr gates
     set gate_net [[$inst findITerm GCLK] getNet]
-    lassign [centre $inst] x y
+
+    # The placer leaves a gate at one end of its flops, which can span 1 mm
+    # (a corner-turn hold word), and the farthest gated flops then set the
+    # latest arrival of the whole tree. The gate moves to the middle of its
+    # flops' span, before the tree builder sees its clock pin.
+    set xs {}
+    set ys {}
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    $inst setLocation [expr {round($x * 1e3)}] [expr {round($y * 1e3)}]
     set gated [trunk_buffer clk_gate_$gates $x $y $gate_net]
     set moved {}
     foreach iterm [$gate_net getITerms] {
@@ -155,8 +176,10 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $keyed] <= $::env(CTS_CLUSTER_SIZE)} {
+        [$block findInst clk_gate_$gates] swapMaster $leaf_master
         continue
     }
+    [$block findInst clk_gate_$gates] swapMaster $gate_master
     set loads [lsort -real -index 0 $keyed]
     set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
@@ -196,8 +219,21 @@ puts "Clock trunk: [llength $leaf_names] nets left to the tree builder"
 
 # CTS_ARGS replaces the flow's own arguments, so the cluster size, which the
 # kit's fanout limit of 8 binds, and the buffer distance are repeated here.
+# Left to infer them, the tree builder derates each buffer's load limit to 1%
+# and so took sg13g2_buf_16 for every leaf and branch, which drove clusters
+# of 8 flops at 40% of the block's power. The leaf, branch and root buffers
+# are named instead. Its dummy loads are left out, since clock_balance.tcl
+# balances the leaves. It counts the clock gates as macros and clusters them
+# apart from the flops, by default across 833 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $::env(CTS_BUF_LIST) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+    -tree_buf $::env(CTS_TREE_BUFFER) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -macro_clustering_max_diameter $::env(CTS_MACRO_DIAMETER) \
     -clk_nets [join $leaf_names " "]]
+if {!$::env(CTS_DUMMY_LOADS)} {
+    lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}

@@ -65,6 +65,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 10
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS = 20
+export MAX_WIRE_LENGTH = 300
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/unit_report.tcl
 
 # CLOCK TREE
@@ -74,11 +75,26 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 150
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CLOCK_MEMORY_STAGES = 6
+# A leaf drives at most 8 flops (about 25 fF of pins and 20 fF of wire), well
+# inside an sg13g2_buf_4's limits. Branches and the builder's roots below the
+# trunk get sg13g2_buf_8, at the same insertion delay as sg13g2_buf_16 on
+# run 29's placement. A clock gate's buffer drives its leaves across the
+# gate's whole span, up to 1 mm, and is gated, so it stays strong. The clock
+# gates are clustered within 150 um, in place of the tree builder's 833 um.
+export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_TREE_BUFFER = sg13g2_buf_8
+export CTS_ROOT_BUFFER = sg13g2_buf_8
+export CTS_GATE_BUFFER = sg13g2_buf_16
+export CTS_MACRO_DIAMETER = 150
+export CTS_DUMMY_LOADS = 0
+export CLOCK_MEMORY_STAGES = 4
 # Leaves are balanced on the placement estimate to within CLOCK_SPREAD of the
 # latest sink. Routed and extracted, the spread came out at 0.52 ns (run 19)
 # and 0.705 ns (run 23) for a spread of 0.5 ns, against the 0.6 ns limit.
+# A balance buffer drives one leaf buffer, so the smallest that meets the
+# slew limit serves.
 export CLOCK_SPREAD = 0.35
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -100,10 +116,14 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TARGET_PF = 500
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING
-# Fill cells without decap cells. The platform's metal fill rules include
-# TopMetal2, which belongs to the chip, so flow.mk passes a copy without it
-# on make's command line. USE_FILL stays off, so no metal fill is drawn yet.
+# Fill cells without decap cells, which decap.tcl places before routing.
+# The platform's metal fill rules include TopMetal2, which belongs to the
+# chip, so flow.mk passes a copy without it on make's command line. USE_FILL
+# stays off, so no metal fill is drawn yet.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

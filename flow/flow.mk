@@ -10,7 +10,7 @@ FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: synth floorplan place place-image cts route eco gds route-image signoff early check-floorplan \
-	check-floorplan-bad check-routed check-routed-bad channel-usage channel-usage-bad
+	check-floorplan-bad check-routed check-routed-bad channel-usage channel-usage-bad power-report
 
 # STAGES
 synth:
@@ -158,3 +158,17 @@ channel-usage-bad:
 	else \
 	    echo "channel-usage-bad: the malformed guide failed, as it must"; \
 	fi
+
+# POWER BY STAGE
+# The flow's own power estimate of a stage's database, for judging a clock
+# tree before routing: make power-report POWER_STAGE=4_cts
+# POWER_ACTIVITY=build/signoff/goulburn_fmt/activity/activity.tcl
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= build/signoff/goulburn_fmt/activity/activity.tcl
+
+power-report:
+	test -f $(POWER_ACTIVITY)
+	POWER_ODB=$(FLOW_RESULTS)/$(POWER_STAGE).odb POWER_GUIDES=$(FLOW_RESULTS)/route.guide \
+	    POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    FLOW_SDC_FILE=$(CURDIR)/constraints/goulburn_fmt_flow.sdc LAYER_PARASITICS_FILE=$(CURDIR)/flow/layer_rc.tcl \
+	    openroad -no_init -exit flow/power_report.tcl

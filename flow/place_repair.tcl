@@ -46,4 +46,16 @@ puts "Macro address buffers: $address_buffers"
 # placed figure is the one the clock tree step starts from.
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# LONG WIRES
+# Several gates of the kit have one size only (sg13g2_a221oi_1, a22oi_1).
+# Release 1.1's worst path passed an a221oi_1 that drove 390 um of wire at
+# 2.0 ns of slew after routing, under every slew and load limit and with
+# setup slack above each repair's margin on the estimates, so nothing could
+# size it and nothing buffered it. Every net longer than MAX_WIRE_LENGTH is
+# buffered here instead.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+estimate_parasitics -placement
+
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -verbose

@@ -94,6 +94,43 @@ for {set stage 0} {$stage < $::env(CLOCK_MEMORY_STAGES)} {incr stage} {
 }
 set memory_tap [trunk_buffer clk_tap_memory $memory_x $memory_y $memory_net]
 
+# CLOCK GATES AT THEIR FLOPS
+# The placer leaves a gate at one end of its flops, which can span 1 mm (a
+# corner-turn hold word), and the farthest gated flops then set the latest
+# arrival of the whole tree. Each gate moves onto the flop nearest the middle
+# of its flops' span, a legal spot in a row, before it takes a tap and before
+# the tree builder sees its clock pin. The middle itself can lie on a macro.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set flops {}
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [$iterm getInst]] x y
+            lappend flops [list [$iterm getInst] $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set middle_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set nearest ""
+    foreach flop $flops {
+        lassign $flop flop_inst x y
+        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $flop_inst
+            set nearest_distance $distance
+        }
+    }
+    $inst setLocation {*}[$nearest getLocation]
+}
+
 # SINKS TO TAPS
 # The read issue's marker registers sit in the channel but feed the beat
 # register's selects at the east end, whose tap arrives about 0.7 ns before
@@ -126,10 +163,11 @@ dict for {name count} $counts {
 # much setup against flops of the same arrival. Each gated net gets two
 # levels instead: a buffer at the gate, which sg13g2_slgcp_1 is too weak to
 # spread (1.2 ns of slew was seen), and a leaf buffer for every group of at
-# most 8 flops (the kit's fanout limit) along x. The gate's buffer drives at
-# most 8 leaves or flops within a few rows, so it is sized like a leaf
-# unless it drives leaf buffers.
-set leaf_master [$db findMaster $::env(CTS_LEAF_BUFFER)]
+# most 8 flops (the kit's fanout limit) along x. The gate's buffer drives
+# leaves across its flops' span, up to 1 mm, and the leaves drive flops
+# spread along it, so both are larger than an ungated leaf. They run only
+# while the gate is open, so the size costs little.
+set leaf_master [$db findMaster $::env(CTS_GATED_LEAF_BUFFER)]
 set gate_master [$db findMaster $::env(CTS_GATE_BUFFER)]
 set gated_buffers 0
 set gates 0
@@ -139,25 +177,7 @@ foreach inst [$block getInsts] {
     }
     incr gates
     set gate_net [[$inst findITerm GCLK] getNet]
-
-    # The placer leaves a gate at one end of its flops, which can span 1 mm
-    # (a corner-turn hold word), and the farthest gated flops then set the
-    # latest arrival of the whole tree. The gate moves to the middle of its
-    # flops' span, before the tree builder sees its clock pin.
-    set xs {}
-    set ys {}
-    foreach iterm [$gate_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [centre [$iterm getInst]] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    set xs [lsort -real $xs]
-    set ys [lsort -real $ys]
-    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-    $inst setLocation [expr {round($x * 1e3)}] [expr {round($y * 1e3)}]
+    lassign [centre $inst] x y
     set gated [trunk_buffer clk_gate_$gates $x $y $gate_net]
     set moved {}
     foreach iterm [$gate_net getITerms] {

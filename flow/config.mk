@@ -79,9 +79,12 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # inside an sg13g2_buf_4's limits. Branches and the builder's roots below the
 # trunk get sg13g2_buf_8, at the same insertion delay as sg13g2_buf_16 on
 # run 29's placement. A clock gate's buffer drives its leaves across the
-# gate's whole span, up to 1 mm, and is gated, so it stays strong. The clock
-# gates are clustered within 150 um, in place of the tree builder's 833 um.
+# gate's whole span, up to 1 mm, and the gated leaves drive flops spread
+# along it, so both are stronger; they run only while the gate is open. The
+# clock gates are clustered within 150 um, in place of the tree builder's
+# 833 um.
 export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_GATED_LEAF_BUFFER = sg13g2_buf_8
 export CTS_TREE_BUFFER = sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_GATE_BUFFER = sg13g2_buf_16

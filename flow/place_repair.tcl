@@ -47,15 +47,53 @@ puts "Macro address buffers: $address_buffers"
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# LONG WIRES
-# Several gates of the kit have one size only (sg13g2_a221oi_1, a22oi_1).
-# Release 1.1's worst path passed an a221oi_1 that drove 390 um of wire at
-# 2.0 ns of slew after routing, under every slew and load limit and with
-# setup slack above each repair's margin on the estimates, so nothing could
-# size it and nothing buffered it. Every net longer than MAX_WIRE_LENGTH is
-# buffered here instead.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
-    -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+# LONG WIRES ON ONE-SIZE GATES
+# Several gates of the kit have one size only (sg13g2_a221oi_1, a22oi_1,
+# o21ai_1, nand3_1 and others). Release 1.1's worst path passed an
+# a221oi_1 that drove 390 um of wire at 2.0 ns of slew after routing, under
+# every slew and load limit and with setup slack above each repair's margin
+# on the estimates, so nothing could size it and nothing buffered it. Each
+# such gate that drives a net longer than MAX_WIRE_LENGTH gets a buffer
+# beside it that takes all its loads. A length limit on every net instead
+# put 736 more buffers into the inner channel and overflowed it at global
+# route.
+set one_size {a221oi a22oi mux4 nand3 nand3b nand4 o21ai xnor2 xor2}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set weak_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(\w+)_1$} [[$inst getMaster] getName] -> family] || [lsearch -exact $one_size $family] < 0} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            if {!$found} {
+                lassign [[$pin getInst] getLocation] x y
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+        if {$length <= $::env(MAX_WIRE_LENGTH)} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set driver [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $driver] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name weak_driver_buffer -net_name weak_driver_net
+        incr weak_buffers
+    }
+}
+puts "One-size gates on long wires: $weak_buffers buffered"
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -verbose

@@ -82,3 +82,25 @@ The block plan was reviewed before design work by working concrete cases through
      - serious
      - Each beat carries the frame split and an epoch mark for each side of it. Each channel switches its threshold and takes its count snapshot at its own first sample of the new epoch, from one committed set.
      - run ``c12_split`` of a 12-channel build: threshold sets applied at epoch starts in lane 4, and every count read after seconds that start and end in lane 4, compared with the model (``make bench-c12``, outside signoff)
+
+The register clock gates and the clock tree of release 1.2 were reviewed in the same way, against the requirements, the plan, the specification and the change itself. No functional fault was shown in the gated registers: each gate opens on its group's old load condition, the reset terms keep a group clocked through a reset that never falls, and the bridge's read data holds stay qualified by the request, with their gate's enable in the core domain. Two faults were shown in the placement of the gates by the clock tree script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Each clock gate was moved to the middle of its flops' span before the tree was built. For four gates of ``u_corner_b`` channels 14 and 15, whose flops run from the north band down to the array's east end, the middle lay on the macro of bank 3, so the tree builder planned their branches from illegal spots and the legalizer later moved cells by up to 46.6 um.
+     - minor
+     - Each gate moves onto the flop nearest the middle of its span, a legal spot in a row.
+     - the flow run of release 1.2 (``runs/32_release_1_2.rst``)
+   * - C2
+     - The taps were assigned from where the placer had left the gates, and the gates were moved afterwards, so 28 of 203 gates took their clock from a tap as much as a quarter away.
+     - minor
+     - The gates move before the sinks are assigned to taps.
+     - the flow run of release 1.2 (``runs/32_release_1_2.rst``)

@@ -517,7 +517,8 @@ The plan expected about 5,800 flops and 31,000 cells. The corner turns and level
 - The power grid has Metal1 rails along the rows, TopMetal1 straps north to south over the whole core as the block's power pins, and Metal5 straps east to west over the macros, which join the macros' Metal4 pins VDD!, VDDARRAY! and VSS!. Metal5 straps over the standard cells would run parallel to the Metal1 rails, and the grid generator could not join them (PDN-0179), so the TopMetal1 straps reach the rails through via stacks. Nothing is drawn on TopMetal2, which belongs to the chip.
 - In mode ``func`` the scan ports have a quarter of the clock period outside the block (2.08 ns, and 5 ns for ``scan_in[0]`` on ``apb_pclk``), since the 10 ns of mode ``shift`` do not fit an 8.33 ns period. ``scan_out`` is gated by ``scan_mode``, so it is low in functional operation.
 - ``clk`` enters at the middle of the north edge. Its tree has its own trunk along the long axis, with leaves of at most 8 sinks. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every corner, and the port registers within 500 ps of the mean arrival.
-- The trunk (``flow/clock_tree.tcl``) is a chain of ``sg13g2_buf_16`` from the pin to four taps at the centres of the quarters, and to a memory tap in the inner channel through six more stages, so that the macros' A_CLK, their capture registers and the write registers there hang on one branch. The read issue's marker registers also sit in the channel but stay on their quarter's tap, because they feed the beat register at the east end, whose tap arrives about 0.7 ns before the memory branch. Each gated net is built by the script in two levels, a strong buffer at the gate and one buffer for every eight flops. The memory branch sets the only macro clock skew: A_CLK rises about 0.22 ns before the capture registers at the slow corner (0.15 ns typical, 0.10 ns fast), which leaves the read path from A_DOUT that much more time. On routed run 12 the insertion delay of ``clk`` was 2.186 ns and its skew 0.507 ns at the slow corner; on run 19, built by ``make signoff`` from a clean checkout, 2.193 ns and 0.520 ns (1.409 and 0.327 ns typical, 0.923 and 0.243 ns fast). Run 23 came out at 0.705 ns of skew with the leaves balanced to 0.5 ns on the placement estimate, so they are balanced to 0.35 ns (``CLOCK_SPREAD``). Run 26, the build of release 1.0, measured 2.277 ns and 0.505 ns at the slow corner (1.452 and 0.321 ns typical, 0.954 and 0.228 ns fast), and run 28, the signed-off build, 2.276 ns and 0.504 ns (1.451 and 0.320 ns typical, 0.954 and 0.228 ns fast).
+- The trunk (``flow/clock_tree.tcl``) is a chain of ``sg13g2_buf_16`` from the pin to four taps at the centres of the quarters, and to a memory tap in the inner channel through four more stages, so that the macros' A_CLK, their capture registers and the write registers there hang on one branch. The read issue's marker registers also sit in the channel but stay on their quarter's tap, because they feed the beat register at the east end, whose tap arrives about 0.7 ns before the memory branch. Each gated net is built by the script in two levels, an ``sg13g2_buf_16`` at the gate and an ``sg13g2_buf_4`` for every eight flops, and each gate is first moved to the middle of its flops' span, which reaches 1 mm for a corner-turn hold word. The memory branch sets the only macro clock skew: A_CLK rises about 0.22 ns before the capture registers at the slow corner (0.15 ns typical, 0.10 ns fast), which leaves the read path from A_DOUT that much more time. On routed run 12 the insertion delay of ``clk`` was 2.186 ns and its skew 0.507 ns at the slow corner; on run 19, built by ``make signoff`` from a clean checkout, 2.193 ns and 0.520 ns (1.409 and 0.327 ns typical, 0.923 and 0.243 ns fast). Run 23 came out at 0.705 ns of skew with the leaves balanced to 0.5 ns on the placement estimate, so they are balanced to 0.35 ns (``CLOCK_SPREAD``). Run 26, the build of release 1.0, measured 2.277 ns and 0.505 ns at the slow corner (1.452 and 0.321 ns typical, 0.954 and 0.228 ns fast), and run 28, the signed-off build, 2.276 ns and 0.504 ns (1.451 and 0.320 ns typical, 0.954 and 0.228 ns fast).
+- Below the taps the tree builder builds the leaves with named buffers: ``sg13g2_buf_4`` for every leaf of at most 8 flops (about 45 fF), ``sg13g2_buf_8`` for its branches and roots, the clock gates clustered within 150 um, and no dummy loads. Left to choose, it took ``sg13g2_buf_16`` for all 1,180 leaves and branches of release 1.1, 30 mW of its 74.8 mW (``runs/30_clock_tree.rst``). ``flow/clock_balance.tcl`` then delays every leaf net that arrives more than 0.35 ns before the latest register on the placement estimate by an ``sg13g2_buf_2``, and moves early registers off a net that also drives buffers onto a buffer of their own.
 - Every stage estimates wires with sign-off's capacitance scale for its corner (1.12 times nominal at slow, 0.88 at fast; ``flow/layer_rc.tcl``), and the ECO on the routed database reads one extracted SPEF a corner at the same scale. Before its repair the ECO gives each driver that is over its load limit in that view a buffer beside it that takes all its loads, since the repair itself judges nets by its own estimate and left two such nets in run 26.
 
 RTL freeze

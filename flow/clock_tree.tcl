@@ -160,16 +160,56 @@ dict for {name count} $counts {
 # GATED BRANCHES
 # The tree builder gave each gated net three levels below its gate, so that
 # the gated flops came 0.85 ns after the gate and the gate's enable lost that
-# much setup against flops of the same arrival. Each gated net gets two
-# levels instead: a buffer at the gate, which sg13g2_slgcp_1 is too weak to
-# spread (1.2 ns of slew was seen), and a leaf buffer for every group of at
-# most 8 flops (the kit's fanout limit) along x. The gate's buffer drives
-# leaves across its flops' span, up to 1 mm, and the leaves drive flops
-# spread along it, so both are larger than an ungated leaf. They run only
-# while the gate is open, so the size costs little.
+# much setup against flops of the same arrival. Each gated net is built here
+# instead: a buffer at the gate, which sg13g2_slgcp_1 is too weak to spread
+# (1.2 ns of slew was seen), and a leaf buffer for every group of at most 8
+# flops (the kit's fanout limit) along x. A gate with more than 8 leaves
+# (the output FIFO's has 65) gets further levels of at most 8 between. The
+# gate's buffer drives across its flops' span, up to 1 mm, and the leaves
+# drive flops spread along it, so both are larger than an ungated leaf. They
+# run only while the gate is open, so the size costs little.
+set ::gated_buffers 0
+
+# Moves the loads of net, along x, to new buffers of master, at most
+# CTS_CLUSTER_SIZE to a buffer.
+proc gated_level {net master} {
+    set block [ord::get_db_block]
+    set keyed {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend keyed [list [lindex [centre [$iterm getInst]] 0] $iterm]
+        }
+    }
+    set loads [lsort -real -index 0 $keyed]
+    set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name clk_gated_$::gated_buffers
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_clk]
+        $output setSigType CLOCK
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            lassign [centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {round($sum_x / [llength $members] * 1e3)}] \
+            [expr {round($sum_y / [llength $members] * 1e3)}]
+        $buffer setPlacementStatus PLACED
+        incr ::gated_buffers
+    }
+}
+
 set leaf_master [$db findMaster $::env(CTS_GATED_LEAF_BUFFER)]
 set gate_master [$db findMaster $::env(CTS_GATE_BUFFER)]
-set gated_buffers 0
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -189,45 +229,17 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $gated
     }
-    set keyed {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend keyed [list [lindex [centre [$iterm getInst]] 0] $iterm]
-        }
-    }
-    if {[llength $keyed] <= $::env(CTS_CLUSTER_SIZE)} {
+    if {[llength $moved] <= $::env(CTS_CLUSTER_SIZE)} {
         [$block findInst clk_gate_$gates] swapMaster $leaf_master
         continue
     }
     [$block findInst clk_gate_$gates] swapMaster $gate_master
-    set loads [lsort -real -index 0 $keyed]
-    set groups [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set name clk_gated_$gated_buffers
-        set buffer [odb::dbInst_create $block $leaf_master $name]
-        set leaf [odb::dbNet_create $block ${name}_clk]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $gated
-        [$buffer findITerm X] connect $leaf
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach member $members {
-            set iterm [lindex $member 1]
-            lassign [centre [$iterm getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        $buffer setLocation [expr {round($sum_x / [llength $members] * 1e3)}] \
-            [expr {round($sum_y / [llength $members] * 1e3)}]
-        $buffer setPlacementStatus PLACED
-        incr gated_buffers
+    gated_level $gated $leaf_master
+    while {[llength [$gated getITerms]] > $::env(CTS_CLUSTER_SIZE) + 1} {
+        gated_level $gated $gate_master
     }
 }
-puts "Clock trunk: $gated_buffers buffers below the clock gates"
+puts "Clock trunk: $::gated_buffers buffers below the clock gates"
 
 # LEAVES
 set leaf_nets [concat $taps [list $memory_tap [[$block findBTerm apb_pclk] getNet]]]

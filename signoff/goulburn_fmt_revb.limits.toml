@@ -12,22 +12,22 @@ output_ns = [0.0, 4.4]
 
 # ECO SIZE
 # At most 4% of the base's standard cells may be added, resized or moved.
-# The base count is 36,992 cells (placed_cells, antenna diodes included,
-# fill cells and macros not), from run 26's final database, and 4% of it is
-# 1,479.
+# The base count is 33,314 cells (placed_cells, antenna diodes included,
+# fill and decap cells and macros not), from the final database of run 32,
+# the first build of release 1.2, and 4% of it is 1,332.
 [[goal]]
 figure = "cells_added"
-max = 1479
+max = 1332
 
 [[goal]]
 figure = "cells_resized"
-max = 1479
+max = 1332
 
 [[goal]]
 figure = "cells_moved"
-max = 1479
+max = 1332
 
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1479
+max = 1332

@@ -395,11 +395,12 @@ To see that ``c12_split`` checks the per-channel switch, we ran it on two altere
 Mutants
 ~~~~~~~
 
-``signoff run signoff/goulburn_fmt.toml --only mutants`` passes, in 269 s on three cores with the twelve runs. Of the draw over all modules, 27 of 30 mutants are caught (one more was proved equivalent and replaced), and 19 of 20 in control logic (one more, the reset term in the enable of a corner-turn hold gate, was proved equivalent). The coverage check of the run above gives 100% of lines (578 of 578) and 99.6% of branches (237 of 238, the scan-mode arm of ``fmt_reset_sync``). The lock sweep of ``phases`` catches a stuck bit of the frame split and a lock that survives a stop with ``ENABLE`` set again, and the count reads of ``pps_missing`` catch a channel count that never restarts.
+``signoff run signoff/goulburn_fmt.toml --only mutants`` passes on the RTL of release 1.2, with its register clock gates (commit a1c3878). Of the draw over all modules, 28 of 30 mutants are caught, and 19 of 20 in control logic. The draw moved in the files that the gates changed. The coverage check of the same run gives 100% of lines (589 of 589) and 99.6% of branches (235 of 236, the scan-mode arm of ``fmt_reset_sync``). The lock sweep of ``phases`` catches a stuck bit of the frame split and a lock that survives a stop with ``ENABLE`` set again, and the count reads of ``pps_missing`` catch a channel count that never restarts.
 
-Four mutants survive, and no run at the ports can tell them from the RTL within the specification. The two lost resets among them survive the random-start runs too, for the reasons given:
+Three mutants survive, and no run at the ports can tell them from the RTL within the specification. The two lost resets among them survive the random-start runs too, for the reasons given:
 
 - ``beat_phase`` of stream A's input stage without a reset. It is loaded from the reset pin register at the first ``clk`` edge of a reset, and while the reset lasts nothing that reads it is out of reset.
 - The first register of the request synchronizer without a reset. The APB side drops the request within one ``apb_pclk`` cycle of the core reset, so the register is low again long before the 32 cycles of the shortest core reset end.
 - The first register of the core side's view of the APB reset stuck at 1. That view then rises one ``clk`` cycle after the APB reset ends instead of two, still before a request can reach the core side.
-- Channel 10 of stream B's level counter latching its counted flag in every cycle except at its first mark. The flag only changes at an epoch start or a stop, and each channel's next sample after either is marked first, so the value used for a count never differs.
+
+Release 1.1 had a fourth survivor, channel 10 of stream B's level counter latching its counted flag in every cycle except at its first mark. The flag only changes at an epoch start or a stop, and each channel's next sample after either is marked first, so the value used for a count never differs. In release 1.2 that mutant is proved equivalent and replaced.

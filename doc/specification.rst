@@ -541,3 +541,5 @@ The RTL is frozen at commit 0b7cc79, whose RTL is that of commit 5ec1611 with on
      - core 3,546.24 x 710.64 um (2.520 mm2), die 3,566.40 x 733.32 um (2.615 mm2)
 
 The figures are those of the flow's synthesis and floorplan of this RTL (``build/flow``, the run that the routed layout starts from).
+
+Two RTL changes were made after the freeze, each for a reason named in its commit. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6, from run 19's failing setup paths). The register groups that load in few cycles have clock gates of their own (commit a1c3878, from release 1.1's power report in the sustained workload), which leaves 24,454 cells at synthesis (22,896 logic cells), 7,783 flops and 203 clock gates (run 32). Neither change moved the outline.

@@ -3,9 +3,11 @@ Goulburn-FMT integration notes
 
 Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two revisions ship. They differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
 
-Both revisions are signed off. Run 28, ``make signoff`` from a clean checkout of commit 585cf72, ended SIGNOFF PASS on the base (28 checks; setup +0.075 ns and hold +0.051 ns at worst, no pin over its slew or load limit). Revision B was built on run 28's base database at commit e7e9664, after a correction of the revision's own scripts (an antenna diode needed room on the filled database), and ended SIGNOFF PASS (29 checks; setup +0.076 ns, hold +0.051 ns). Run 28 is recorded in the project's run records.
+These notes describe release 1.2. It sizes the clock tree's leaf, branch and gate buffers to their loads without dummy loads, adds 103 clock gates to the RTL (commit a1c3878) and 0.50 nF of decap cells, and about halves the block's power (see Power).
 
-Every figure below is marked with the run whose database it was taken from, and the view figures come from views built on run 28's databases.
+Both revisions are signed off by run 33, ``make signoff`` from a clean checkout of commit 9896886, which ended SIGNOFF PASS at both levels. It rebuilt the databases of run 32, the flow in the working checkout at commit 10529e3, with the same logs and sign-off figures, since the commits between the two change limits, the pending list and documents only. On those databases the base has setup +0.247 ns and hold +0.008 ns at worst, revision B +0.192 ns and +0.008 ns, and no pin is over its slew or load limit. Release 1.1 was signed off by run 28, ``make signoff`` from a clean checkout of commit 585cf72, with revision B at commit e7e9664.
+
+Every figure below is marked with the run whose database it was taken from, and the view figures come from views built on run 32's databases.
 
 Views
 -----
@@ -37,7 +39,7 @@ Views
      - ``goulburn_fmt_func.sdc``, ``goulburn_fmt_shift.sdc``
      - the mode's SDC under ``constraints/`` with every file that it sources written in line
 
-The SPEF files come from one extraction with the platform's OpenRCX rules, in the same way as ``flow/eco_extract.tcl`` makes them for the ECO. The rules are nominal, so the slow and fast copies carry sign-off's capacitance scale in their ``*C_UNIT`` line (1.12 and 0.88) and resistance is not scaled. These are not the flow's own ``6_final.spef``, which has the nominal scale only. On run 28 the three files of each revision were equal to sign-off's own extraction apart from the date line.
+The SPEF files come from one extraction with the platform's OpenRCX rules, in the same way as ``flow/eco_extract.tcl`` makes them for the ECO. The rules are nominal, so the slow and fast copies carry sign-off's capacitance scale in their ``*C_UNIT`` line (1.12 and 0.88) and resistance is not scaled. These are not the flow's own ``6_final.spef``, which has the nominal scale only. On run 32 the three files of each revision were equal to sign-off's own extraction apart from the date line.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,7 @@ The SPEF files come from one extraction with the platform's OpenRCX rules, in th
 
 The constraint files still source the sign-off command's ``sdc.tcl``, which gives ``at_mean_arrival``. The port delays are therefore placed on the register nearest the mean clock arrival of the layout that is read, and the files need a database with its parasitics, not the netlist alone.
 
-On run 28's database the base set took about 3 minutes at two threads beside revision B's ECO (extraction under 40 s, each timing model 39 to 45 s). The GDS is 61 MB, each SPEF 46 MB, the netlist 5.3 MB, each Liberty file 218 kB and the LEF 54 kB. Revision B's set took about 3.5 minutes while its release run and another flow run went on beside it, and its files have the same sizes within 0.2%.
+On run 32's databases the base set took about 3 minutes at two threads while run 33 went on beside it (extraction under 40 s, each timing model 37 to 48 s). The GDS is 57 MB, each SPEF 43 MB, the netlist 4.9 MB, each Liberty file 218 kB and the LEF 54 kB. Revision B's set also took about 3 minutes. Its GDS and SPEF files are 0.2% larger than the base's and its LEF 0.9% smaller, and the netlist and Liberty files have the base's sizes.
 
 ``make check-views`` holds each set to the netlist: every file is there, each Liberty file holds exactly the cell ``goulburn_fmt`` at its corner's voltage and temperature with every port of the netlist, the LEF has every port as a pin on the die edge and the supply pins on TopMetal1 only, each corner has one SPEF at its scale, the GDS has the LEF's outline, the frame stream is on the revision's side, and OpenROAD reads the LEF and the three Liberty files. ``make check-views-bad`` shows it failing on copies with a missing SPEF, a LEF without ``fs_tvalid``, a Liberty file without ``scan_in[3]``, the slow model under the fast name, and the base's views checked against revision B's side.
 
@@ -70,8 +72,8 @@ Timing models
 
 The models hold setup and hold arcs from the inputs to ``clk`` or ``apb_pclk``, clock-to-output arcs as tables over the load, and min and max clock tree path arcs on both clocks. They are written in mode func with ``scan_mode`` and ``scan_en`` held low.
 
-- ``set_driving_cell`` is left out because the model counts the driver into every arc. With it, the slow model of run 19 (not repeated on runs 26 or 28) had a clock tree path and a clock-to-output 55 ps longer, and a hold arc on ``pfb_a_data[58]`` 0.124 ns shorter.
-- The SDC's derates, clock uncertainty and port delays do not enter the arcs. The slow model of run 19 was written once more without derates, without uncertainty and with another filter-bank budget, and its arcs were the same. This was not repeated on runs 26 or 28. The top applies its own derates and uncertainty to the block.
+- ``set_driving_cell`` is left out because the model counts the driver into every arc. With it, the slow model of run 19 (not repeated on runs 26, 28 or 32) had a clock tree path and a clock-to-output 55 ps longer, and a hold arc on ``pfb_a_data[58]`` 0.124 ns shorter.
+- The SDC's derates, clock uncertainty and port delays do not enter the arcs. The slow model of run 19 was written once more without derates, without uncertainty and with another filter-bank budget, and its arcs were the same. This was not repeated on runs 26, 28 or 32. The top applies its own derates and uncertainty to the block.
 - ``scan_en``, ``scan_mode`` and ``scan_out`` have no arcs in func, and neither have ``apb_paddr[1:0]``, which the block does not read. There is no model of mode shift (see Scan).
 - ``rst_n`` and ``apb_presetn`` have a setup arc only. It comes from the bound of one period that the SDC sets on the reset paths, and hold is not checked on them.
 - ``VDD`` and ``VSS`` are listed as inputs without arcs, since OpenSTA writes no supply pins. The chip's netlist must not connect them as signals.
@@ -80,7 +82,7 @@ The models hold setup and hold arcs from the inputs to ``clk`` or ``apb_pclk``, 
 Pins
 ----
 
-Pins on the north and south edges are Metal2 (0.3 x 1.0 um, on a 0.48 um grid in x), and pins on the east and west edges are Metal3 (1.0 x 0.3 um, on a 0.42 um grid in y). Positions below are pin centres from the LEFs of run 28 (each the same file as run 26's). The two revisions differ only in the frame stream pins.
+Pins on the north and south edges are Metal2 (0.3 x 1.0 um, on a 0.48 um grid in x), and pins on the east and west edges are Metal3 (1.0 x 0.3 um, on a 0.42 um grid in y). Positions below are pin centres from the LEFs of run 32. The ranges of every group and the single pins in the table were checked against them and are unchanged from run 28. The two revisions differ only in the frame stream pins.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +124,7 @@ Pins on the north and south edges are Metal2 (0.3 x 1.0 um, on a 0.48 um grid in
      - west
      - y = 567.84 to 701.82 um
 
-In revision B the frame stream pins are Metal2 like the other south pins, at a pitch of 8.64 um (one step is 8.16 um). They are not in bit order, so the order is listed here, west to east, reading down each pair of columns.
+In revision B the frame stream pins are Metal2 like the other south pins, at a pitch of 8.64 um (one step is 8.16 um). They are not in bit order, so the order is listed here, west to east, reading down each pair of columns. The ECO places them in the x order of their registers, so the order follows the base's placement. Run 32 uses the same 67 positions as run 28 but assigns them to other ports.
 
 .. list-table::
    :header-rows: 1
@@ -136,143 +138,143 @@ In revision B the frame stream pins are Metal2 like the other south pins, at a p
      - x (um)
      - Port
    * - 2,976.48
-     - ``fs_tdata[3]``
-     - 3,123.36
-     - ``fs_tdata[58]``
-     - 3,269.76
-     - ``fs_tdata[34]``
-     - 3,416.64
-     - ``fs_tdata[12]``
-   * - 2,985.12
-     - ``fs_tdata[18]``
-     - 3,132.00
-     - ``fs_tdata[45]``
-     - 3,278.40
-     - ``fs_tdata[25]``
-     - 3,425.28
-     - ``fs_tdata[39]``
-   * - 2,993.76
-     - ``fs_tdata[2]``
-     - 3,140.64
-     - ``fs_tdata[9]``
-     - 3,287.04
-     - ``fs_tvalid``
-     - 3,433.92
-     - ``fs_tdata[15]``
-   * - 3,002.40
-     - ``fs_tdata[13]``
-     - 3,149.28
-     - ``fs_tdata[20]``
-     - 3,295.68
-     - ``fs_tdata[6]``
-     - 3,442.56
-     - ``fs_tdata[44]``
-   * - 3,011.04
-     - ``fs_tdata[57]``
-     - 3,157.92
-     - ``fs_tdata[50]``
-     - 3,304.32
-     - ``fs_tdata[63]``
-     - 3,451.20
-     - ``fs_tdata[51]``
-   * - 3,019.68
      - ``fs_tdata[0]``
-     - 3,166.56
-     - ``fs_tdata[33]``
-     - 3,312.96
-     - ``fs_tdata[55]``
-     - 3,459.84
-     - ``fs_tdata[11]``
-   * - 3,028.32
+     - 3,123.36
      - ``fs_tdata[14]``
-     - 3,175.20
-     - ``fs_tdata[16]``
-     - 3,321.60
+     - 3,269.76
+     - ``fs_tdata[44]``
+     - 3,416.64
+     - ``fs_tdata[4]``
+   * - 2,985.12
+     - ``fs_tdata[25]``
+     - 3,132.00
      - ``fs_tdata[60]``
-     - 3,468.48
-     - ``fs_tdata[30]``
-   * - 3,036.96
-     - ``fs_tdata[1]``
-     - 3,183.84
-     - ``fs_tdata[61]``
-     - 3,330.24
-     - ``fs_tdata[29]``
-     - 3,477.12
-     - ``fs_tdata[38]``
-   * - 3,045.60
-     - ``fs_tdata[24]``
-     - 3,192.48
-     - ``fs_tdata[37]``
-     - 3,338.88
-     - ``fs_tdata[54]``
-     - 3,485.76
+     - 3,278.40
+     - ``fs_tdata[45]``
+     - 3,425.28
      - ``fs_tdata[17]``
-   * - 3,054.24
-     - ``fs_tdata[31]``
-     - 3,201.12
-     - ``fs_tdata[56]``
-     - 3,347.52
-     - ``fs_tdata[8]``
-     - 3,494.40
-     - ``fs_tdata[52]``
-   * - 3,062.88
-     - ``fs_tdata[59]``
-     - 3,209.76
-     - ``fs_tdata[5]``
-     - 3,356.16
-     - ``fs_tdata[53]``
-     - 3,503.04
-     - ``fs_tdata[35]``
-   * - 3,071.52
-     - ``fs_tdata[7]``
-     - 3,218.40
-     - ``fs_tdata[46]``
-     - 3,364.80
-     - ``fs_tdata[62]``
-     - 3,511.68
-     - ``fs_tdata[32]``
-   * - 3,080.16
-     - ``fs_tdata[19]``
-     - 3,227.04
-     - ``fs_tdata[28]``
-     - 3,373.44
-     - ``fs_tdata[10]``
-     - 3,520.32
-     - ``fs_tdata[43]``
-   * - 3,088.80
-     - ``fs_tdata[21]``
-     - 3,235.68
-     - ``fs_tdata[49]``
-     - 3,382.08
-     - ``fs_tlast``
-     - 3,528.96
+   * - 2,993.76
+     - ``fs_tdata[24]``
+     - 3,140.64
+     - ``fs_tdata[55]``
+     - 3,287.04
+     - ``fs_tdata[6]``
+     - 3,433.92
+     - ``fs_tdata[16]``
+   * - 3,002.40
      - ``fs_tdata[41]``
-   * - 3,097.44
-     - ``fs_tdata[48]``
-     - 3,244.32
-     - ``fs_tdata[27]``
-     - 3,390.72
-     - ``fs_tdata[42]``
-     - 3,537.60
-     - ``fs_tdata[47]``
-   * - 3,106.08
-     - ``fs_tdata[26]``
-     - 3,252.96
+     - 3,149.28
+     - ``fs_tdata[31]``
+     - 3,295.68
+     - ``fs_tdata[21]``
+     - 3,442.56
+     - ``fs_tdata[37]``
+   * - 3,011.04
      - ``fs_tdata[22]``
-     - 3,399.36
+     - 3,157.92
+     - ``fs_tdata[54]``
+     - 3,304.32
+     - ``fs_tdata[47]``
+     - 3,451.20
+     - ``fs_tdata[7]``
+   * - 3,019.68
+     - ``fs_tdata[10]``
+     - 3,166.56
+     - ``fs_tdata[57]``
+     - 3,312.96
+     - ``fs_tdata[5]``
+     - 3,459.84
+     - ``fs_tvalid``
+   * - 3,028.32
+     - ``fs_tdata[56]``
+     - 3,175.20
+     - ``fs_tdata[19]``
+     - 3,321.60
+     - ``fs_tdata[26]``
+     - 3,468.48
+     - ``fs_tdata[3]``
+   * - 3,036.96
+     - ``fs_tdata[29]``
+     - 3,183.84
+     - ``fs_tdata[1]``
+     - 3,330.24
+     - ``fs_tdata[53]``
+     - 3,477.12
+     - ``fs_tdata[43]``
+   * - 3,045.60
+     - ``fs_tdata[42]``
+     - 3,192.48
+     - ``fs_tdata[28]``
+     - 3,338.88
+     - ``fs_tdata[32]``
+     - 3,485.76
+     - ``fs_tdata[35]``
+   * - 3,054.24
+     - ``fs_tdata[58]``
+     - 3,201.12
+     - ``fs_tdata[2]``
+     - 3,347.52
+     - ``fs_tdata[39]``
+     - 3,494.40
+     - ``fs_tdata[48]``
+   * - 3,062.88
+     - ``fs_tdata[61]``
+     - 3,209.76
+     - ``fs_tdata[20]``
+     - 3,356.16
+     - ``fs_tdata[51]``
+     - 3,503.04
+     - ``fs_tdata[12]``
+   * - 3,071.52
+     - ``fs_tdata[15]``
+     - 3,218.40
+     - ``fs_tdata[50]``
+     - 3,364.80
+     - ``fs_tdata[46]``
+     - 3,511.68
+     - ``fs_tdata[62]``
+   * - 3,080.16
+     - ``fs_tdata[34]``
+     - 3,227.04
+     - ``fs_tdata[36]``
+     - 3,373.44
+     - ``fs_tdata[49]``
+     - 3,520.32
+     - ``fs_tdata[18]``
+   * - 3,088.80
+     - ``fs_tdata[63]``
+     - 3,235.68
+     - ``fs_tdata[40]``
+     - 3,382.08
+     - ``fs_tdata[52]``
+     - 3,528.96
+     - ``fs_tdata[8]``
+   * - 3,097.44
+     - ``fs_tdata[27]``
+     - 3,244.32
+     - ``fs_tdata[33]``
+     - 3,390.72
+     - ``fs_tdata[59]``
+     - 3,537.60
+     - ``fs_tdata[11]``
+   * - 3,106.08
+     - ``fs_tdata[9]``
+     - 3,252.96
      - ``fs_tdata[23]``
+     - 3,399.36
+     - ``fs_tdata[38]``
      - 3,546.24
      - ``fs_tready``
    * - 3,114.72
-     - ``fs_tdata[36]``
+     - ``fs_tdata[13]``
      - 3,261.60
-     - ``fs_tdata[4]``
+     - ``fs_tdata[30]``
      - 3,408.00
-     - ``fs_tdata[40]``
+     - ``fs_tlast``
      -
      -
 
-The output registers and their skid buffer sit within 250 um of the south-east corner in run 26, at the same places in run 28, and the ``fs_tready`` register sat within about 200 um of it in run 19, so both revisions' frame stream pins are near them.
+In run 32 the output registers sit within 250 um of the south-east corner and their skid buffer within 290 um. The ``fs_tready`` register sat within about 200 um of it in run 19. Both revisions' frame stream pins are therefore near them.
 
 Port budgets
 ------------
@@ -345,36 +347,42 @@ The block's tree starts at the ``clk`` pin on the north edge and has its own tru
      - ``apb_pclk`` tree path, min to max (model)
      - ``apb_pclk`` mean arrival
    * - slow
-     - 1.599 to 2.082 ns
-     - 1.683 ns
-     - 2.276 ns
-     - 0.471 to 0.521 ns
-     - 0.487 ns
+     - 1.661 to 2.132 ns
+     - 1.886 ns
+     - 2.342 ns
+     - 0.490 to 0.553 ns
+     - 0.514 ns
    * - typical
-     - 1.043 to 1.348 ns
-     - 1.103 ns
-     - 1.451 ns
-     - 0.312 to 0.346 ns
-     - 0.322 ns
+     - 1.080 to 1.378 ns
+     - 1.224 ns
+     - 1.484 ns
+     - 0.317 to 0.354 ns
+     - 0.330 ns
    * - fast
-     - 0.736 to 0.949 ns
-     - 0.778 ns
-     - 0.954 ns
-     - 0.225 to 0.248 ns
-     - 0.231 ns
+     - 0.756 to 0.940 ns
+     - 0.843 ns
+     - 0.921 ns
+     - 0.221 to 0.244 ns
+     - 0.229 ns
 
-Every figure in the table is from run 28's base database. The model and mean figures come from the views (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 28. They are larger because that check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, scales resistance as well as capacitance (``scripts/extract_corners.tcl``), and reads the kit's own copy of the standard-cell Liberty, a later release than the platform's copy that the flow, sign-off and the views read. The model's arcs have neither driver nor derate.
+Every figure in the table is from run 32's base database. The model and mean figures come from the views (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` on run 32. That check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, which the model's arcs leave out, and it scales resistance as well as capacitance (by 1.17 at slow and 0.83 at fast, ``scripts/extract_corners.tcl``). It reads the platform's copy of the standard-cell Liberty, as the flow, sign-off and the views do. Its latest arrival is later than the model's longest tree path at slow and typical, and 19 ps earlier at fast.
 
-Revision B keeps the base's tree. The timing models of its run 28 views give the same tree paths and mean arrivals as the base's, apart from a minimum ``clk`` tree path of 1.600 ns at slow. The clock check on revision B (``make revb-checks`` in run 28) gave the base's insertion delays and a skew of 0.227 ns at fast.
+The new tree moved the mean ``clk`` arrival from 1.683 to 1.886 ns at slow (run 28 to run 32), so the top's balance must be taken from the new models. In run 32's sign-off, which counts the driver and derate, the mean ``clk`` arrival was 1.947 ns at slow and the port registers lay within 0.238 ns of it (at most 0.5 ns).
+
+Revision B keeps the base's tree. On run 32 ``make check-frozen`` found its 7,784 flops and latches, 203 clock gates and 2,193 clock buffers and inverters unchanged in master and place, and none of its 33,314 standard cells added, resized or moved. The timing models of its run 32 views give the base's longest tree paths and ``clk`` mean arrivals to the picosecond, and shortest tree paths and ``apb_pclk`` mean arrivals within 2 ps of the base's. The clock check on revision B (``make revb-checks`` on run 32) gave the base's insertion delays within 1 ps and skews of 0.500, 0.314 and 0.177 ns at slow, typical and fast.
 
 Power
 -----
 
 The block's supply pins are TopMetal1 straps, 2.2 um wide, running north to south from y = 11.1 to 722.2 um. Each net has 47 full-height straps at a pitch of 75.6 um, VSS from x = 22.58 um and VDD from x = 60.38 um (left edges), so the nets alternate every 37.8 um. Each net has two shorter TopMetal1 shapes more, over the macro rows, from the macros' own grid. The rails, Metal5 straps and the macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are reached from TopMetal1 inside the block.
 
-The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in either revision's GDS of run 28). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
+The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in either revision's GDS of run 32). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
 
-In run 28 the static IR drop inside the base was 0.117% on VDD and 0.134% on VSS, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default) at 74.81 mW in the sustained workload at typical. The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
+In the sustained workload at typical the base drew 38.22 mW in run 32's sign-off (clock network 12.54, sequential 18.73, combinational 4.82 and macros 2.12 mW), and revision B 38.30 mW. Release 1.1 drew 74.81 mW (run 28). The activity comes from a simulation without cell delays, so glitch power is left out.
+
+In run 32 the static IR drop inside the base was 0.119% on VDD (1.43 mV) and 0.095% on VSS (1.14 mV) at that power, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default). Revision B's sign-off read the same drops. The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
+
+The block holds 12,356 decap cells (10,523 ``sg13g2_decap_8`` and 1,833 ``sg13g2_decap_4``) with 0.50 nF in all, placed before detailed routing where the static drop was highest (run 32). The amount is ten times the switched capacitance of the clock network, not a figure derived from a drop target. They are drawn in the GDS and left out of the netlist.
 
 Resets
 ------
@@ -399,11 +407,11 @@ A reset of one domain alone leaves the other domain running. A release may come 
 Scan
 ----
 
-The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops (779 in chains 0 to 2, run 28). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
+The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops (779 in chains 0 to 2, run 32). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
 
 - In functional use the chip holds ``scan_mode`` and ``scan_en`` low. ``scan_in`` may be tied or left to the test controller.
 - In mode shift the tester drives ``clk`` and ``apb_pclk`` from one 25 MHz source (40 ns), with ``scan_mode`` and ``scan_en`` high, and every port has 10 ns of the period outside the block.
-- The chains were flushed on run 28's final netlist of the base by ``make checks`` (every chain shifts).
+- The chains were flushed on run 32's final netlists of both revisions by ``make checks`` and ``make revb-checks`` (every chain shifts).
 - The timing models cover func only. Shift timing at the top must be done with the block's netlist, its SPEF and ``goulburn_fmt_shift.sdc``, or with a model written from that SDC, which ``make views`` does not write.
 
 What was not checked
@@ -412,4 +420,5 @@ What was not checked
 - DRC ran with the kit's main deck only, with the SRAM macros as black boxes. The density rules and the kit's extra rule sets were not run. The block holds filler cells but no metal fill, so density must be met at chip level.
 - Every timing figure that passes through the SRAMs rests on the kit's Liberty models of ``RM_IHPSG13_1P_512x32_c2_bm_bist``, which we have not checked against the macro's layout or by simulation. That includes the block's setup slack, the macros' hold repair, the 64 fF load limit of the macro outputs and the arcs of the timing models on the read path to the frame stream.
 - ``make check-views`` checks that the views are complete and agree with the netlist in ports, pins, corners and outline. It does not time the models against the flat block, and no top has yet been timed with them.
-- In run 28 the project's clock tree, four-state, scan shift and TopMetal2 checks ran on both revisions' layouts and netlists and passed (``make checks`` and ``make revb-checks``).
+- Dynamic supply drop was not analysed, and the decap cells were not sized against it.
+- In run 32 the project's clock tree, four-state, scan shift and TopMetal2 checks ran on both revisions' layouts and netlists and passed (``make checks`` and ``make revb-checks``).

@@ -28,3 +28,7 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 27,routed (ECO and sign-off on a copy of run 26's routed database),0.075,0,0.051,0,0,1458467 (58%),b7c272b with the ECO's load split; 6 drivers over their load limit on the extracted view buffered; no pin over its load or slew limit; electrical failed only on run 26's stale pending rows; 28 checks pass
 28,routed (make signoff from a clean checkout; revision B on it),0.075,0,0.051,0,0,1458467 (58%),clean clone of 585cf72; SIGNOFF PASS at goulburn_fmt (28 checks; --release PASS); stages before the ECO equal to run 26; own checks pass (clk skew 0.504 ns); revision B stopped at 585cf72 (DPL-0036 on an antenna diode in the filled database) and at e7e9664 on the same base ended SIGNOFF PASS (29 checks; 1 antenna diode added)
 29,routed (make signoff of both revisions from a clean checkout),0.075,0,0.051,0,0,1458467 (58%),clean clone of e7e9664; SIGNOFF PASS at goulburn_fmt (28 checks) and goulburn_fmt_revb (29 checks); runs/signoff.csv equal to run 28's; make signoff exit 0 with every own check passing
+30,clock tree (six trees on run 29's placed database; no repair),,,,,,,leaves buf_4 and branches buf_8 with no dummy loads took the flow's power estimate from 74.9 to 53.4 mW at 2.44 ns of estimated insertion; the balancer ran away (7149 buffers) until clock gate pins were left out
+31,synthesis (register clock gates),,,,,,,103 more gates over 3383 flops (commit a1c3878); 24462 cells at synthesis against 27816; function checks pass (mutants 28 of 30 and 19 of 20)
+32,routed (working checkout at 10529e3; sign-off on it),0.247,0,0.008,0,0,750715 (55%),power 38.22 mW at typical against 74.81; clk insertion 2.342 ns and skew 0.499 ns at slow; 28 checks pass; goals failed only on the stale pending power row and record on release 1.1's figures; two earlier attempts stopped at global route (3517 congested cells from buffering every net over 300 um) and at the review of the gate placement
+33,routed (make signoff of both revisions from a clean checkout),0.247,0,0.008,0,0,750715 (55%),clean clone of 9896886; SIGNOFF PASS at goulburn_fmt (28 checks) and goulburn_fmt_revb (29 checks); power 38.22 and 38.30 mW against 60; stages equal to run 32; make signoff exit 0 in 162 minutes with every own check passing

@@ -104,3 +104,35 @@ The register clock gates and the clock tree of release 1.2 were reviewed in the 
      - minor
      - The gates move before the sinks are assigned to taps.
      - the flow run of release 1.2 (``runs/32_release_1_2.rst``)
+
+The spare-cell plan and the plan of metal revision 1 were reviewed in the same way before either was built, against the requirements, the specification's spare cell and metal revision sections and the interface document, with trial mappings of the patch on a copy of run 32's routed database. The patch fitted the nearest clusters by type, the ``ID`` decode and its crossing bound were found correct, and hold at the five cut registers had 0.33 to 0.56 ns at fast. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A source tapped straight at its register loads the register with the new branch. Tapping ``next_buffer`` at its Q for a mux 900 um away gave 0.280 pF against the ``sg13g2_sdfrbpq_1`` limit of 0.3 pF on the estimate, about 0.37 pF at the routed wire's 1.32 times, and took ``next_buffer``'s own setup slack from 1.85 to 0.95 ns.
+     - minor
+     - A tap goes on the nearest net of the source's buffer tree with room under the fanout limit, and a source more than 200 um from its gate is tapped through a spare ``sg13g2_buf_2`` beside the net where one is free.
+     - ``electrical`` and ``slack`` of ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``, and the taps listed in the ECO's log
+   * - M2
+     - The plan timed only the new terms. The old D of ``header_beat[63]`` already had 0.814 ns of setup slack at slow (extracted) and that of bit 25 1.404 ns. In a trial on the placement estimate, an AOI21 and an inverter after the old D took bit 63 from 0.761 to 0.455 ns and bit 25 from 0.996 to 0.618 ns.
+     - minor
+     - The old D of each header bit enters one data input of a MUX2, the last gate, which is an OR with S and A1 on the new term. The specification gives the old slacks.
+     - the slack of the five cut registers before and after the ECO in its log and the metal revisions' sign-off
+   * - M3
+     - The grid started at x = 125 um and ended at 3,345 um, so the east end of the core, where the frame stream registers sit, lay up to 252 um from a cluster and the plan's claim of 140 um was wrong.
+     - minor
+     - The columns are centred on the core (x = 173 um + 230 k), and the floorplan check measures the reach (225 um at the core's corners, at most 230 um).
+     - ``FIGURE spare_reach_um`` of the floorplan check in ``make test``
+   * - M4
+     - No check held the ECO to reconnecting spares and the cut registers alone. A patch that rewired any other cell of like function would pass ``equiv``, and ``base_layers`` compares cells and places only.
+     - minor
+     - The metal revisions' ``[frozen]`` keeps ``netlist`` with the spares and the five cut registers excepted.
+     - ``frozen`` of ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``

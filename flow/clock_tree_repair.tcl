@@ -10,6 +10,14 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 report_clock_latency -clocks {clk apb_pclk}
 
+# SPARE FLOPS
+# Kept from repair from here on, like the other spares (flow/spares.tcl).
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # SETUP AND HOLD
 # Both corners are loaded, so hold is repaired at the fast corner and at the
 # macro inputs at the slow one, where the SRAM's hold reaches 1.4 ns.

@@ -63,6 +63,13 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 10
+# Spare cells, after the chains are stitched (specification, spare cells)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH = 230 160
+export SPARE_ORIGIN = 173 80
+export SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+    sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
+    sg13g2_xnor2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_sdfrbpq_1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS = 20
 export MAX_WIRE_LENGTH = 300

@@ -31,7 +31,7 @@ foreach name {FLOW_CONFIG FLOORPLAN_ODB PLACED_ODB FLOW_SDC FLOW_LIBERTY} {
 # FLOW SETTINGS
 set settings [dict create]
 set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
+foreach line [split [string map [list "\\\n" " "] [read $config]] "\n"] {
     if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
         dict set settings $key $value
     }
@@ -447,6 +447,9 @@ set plain_flops {}
 set open_enables {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[regexp {^sg13g2_sdf} $master]} {
         lappend scan_flops $inst
         if {[lsearch -exact $enable_loads $inst] < 0} {
@@ -527,6 +530,206 @@ if {[llength $lengths]} {
     check {$longest - $shortest <= 1} "chain lengths $shortest to $longest are within one flop"
 }
 check {$on_chain == [llength $scan_flops]} "$on_chain of [llength $scan_flops] scan flops are on a chain"
+
+# SPARE CELLS
+# Held to the plan in the settings: a cluster at every point of the grid on
+# the standard-cell rows, 10 um clear of the macros, each with SPARE_CELLS
+# within 40 um of its point and every input on a tie of its own cluster. With
+# SPARE_ECO set, as after a metal-only change, spares that drive a net are
+# counted as used and their inputs are not held to the ties.
+set spare_masters [setting SPARE_CELLS]
+lassign [setting SPARE_PITCH] pitch_x pitch_y
+lassign [setting SPARE_ORIGIN] origin_x origin_y
+set spare_eco [expr {[info exists ::env(SPARE_ECO)] && $::env(SPARE_ECO) ne ""}]
+set grid {}
+set left_um [expr {$core_left / 1e3}]
+set bottom_um [expr {$core_bottom / 1e3}]
+set right_um [expr {$core_right / 1e3}]
+set top_um [expr {$core_top / 1e3}]
+for {set row 0} {$origin_y + $row * $pitch_y < $top_um - 20.0} {incr row} {
+    for {set column 0} {$origin_x + $column * $pitch_x < $right_um - 20.0} {incr column} {
+        set x [expr {$origin_x + $column * $pitch_x}]
+        set y [expr {$origin_y + $row * $pitch_y}]
+        if {$x < $left_um + 20.0 || $y < $bottom_um + 20.0} {
+            continue
+        }
+        set clear 1
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {$x > [$box xMin] / 1e3 - 10.0 && $x < [$box xMax] / 1e3 + 10.0 &&
+                $y > [$box yMin] / 1e3 - 10.0 && $y < [$box yMax] / 1e3 + 10.0} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            dict set grid [format "spare_r%d_c%02d" $row $column] [list $x $y]
+        }
+    }
+}
+
+# Clock nets: the clock ports' nets and every net at a clock pin of the
+# design's own registers and clock gates.
+set clock_nets {}
+foreach port {clk apb_pclk} {
+    lappend clock_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N} && [$iterm getNet] ne "NULL"} {
+            lappend clock_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set clock_nets [lsort -unique $clock_nets]
+
+array set cluster_cells {}
+set spare_count 0
+set tie_count 0
+set used {}
+set strays {}
+set far {}
+set untied {}
+set overloaded {}
+set sinks {}
+set standard_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} &&
+            ![string match sg13g2_decap* [$master getName]]} {
+            incr standard_cells
+        }
+        continue
+    }
+    if {![regexp {^(spare_r\d+_c\d+)_} $name -> cluster] || ![dict exists $grid $cluster]} {
+        lappend strays $name
+        continue
+    }
+    lassign [dict get $grid $cluster] x y
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2e3}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2e3}]
+    if {abs($centre_x - $x) > 40.0 || abs($centre_y - $y) > 40.0} {
+        lappend far [format "%s (%.0f, %.0f)" $name [expr {$centre_x - $x}] [expr {$centre_y - $y}]]
+    }
+    if {[$master getName] eq "sg13g2_tielo"} {
+        incr tie_count
+        set net [[$inst findITerm L_LO] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] - 1 > 8} {
+            lappend overloaded $name
+        }
+        continue
+    }
+    incr spare_count
+    lappend cluster_cells($cluster) [$master getName]
+    set drives 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            set drives 1
+        }
+    }
+    if {$drives} {
+        lappend used $name
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $clock_nets} {
+            lappend sinks "$name/[[$iterm getMTerm] getName]"
+        }
+        if {$drives && $spare_eco} {
+            continue
+        }
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_tielo" ||
+            ![string match "${cluster}_*" [$driver getName]]} {
+            lappend untied "$name/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+
+set wrong_mix {}
+set expected_mix [lsort $spare_masters]
+dict for {cluster point} $grid {
+    if {![info exists cluster_cells($cluster)] || [lsort $cluster_cells($cluster)] ne $expected_mix} {
+        lappend wrong_mix $cluster
+    }
+}
+set on_chain_spares {}
+foreach name [array names seen] {
+    if {[string match spare_* $name]} {
+        lappend on_chain_spares $name
+    }
+}
+# Reach: the farthest point of the standard-cell rows, on a 10 um lattice,
+# from its nearest cluster. The column gaps and the channel mouths under soft
+# blockages hold no logic and are left out.
+set open_areas $macros
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend open_areas $blockage
+    }
+}
+set reach 0.0
+for {set x [expr {$left_um + 5.0}]} {$x < $right_um} {set x [expr {$x + 10.0}]} {
+    for {set y [expr {$bottom_um + 5.0}]} {$y < $top_um} {set y [expr {$y + 10.0}]} {
+        set on_macro 0
+        foreach object $open_areas {
+            set box [$object getBBox]
+            if {$x > [$box xMin] / 1e3 && $x < [$box xMax] / 1e3 && $y > [$box yMin] / 1e3 && $y < [$box yMax] / 1e3} {
+                set on_macro 1
+                break
+            }
+        }
+        if {$on_macro} {
+            continue
+        }
+        set nearest ""
+        dict for {cluster point} $grid {
+            lassign $point point_x point_y
+            set distance [expr {hypot($x - $point_x, $y - $point_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest ne "" && $nearest > $reach} {
+            set reach $nearest
+        }
+    }
+}
+set spare_pct [expr {$standard_cells ? 100.0 * $spare_count / $standard_cells : 0.0}]
+puts "FIGURE spare_clusters [dict size $grid]"
+puts "FIGURE spare_cells $spare_count"
+puts "FIGURE spare_used [llength $used]"
+puts [format "FIGURE spare_pct %.2f" $spare_pct]
+puts [format "FIGURE spare_reach_um %.0f" $reach]
+check {[dict size $grid] > 0 && [llength $wrong_mix] == 0} \
+    "[dict size $grid] spare clusters on the ${pitch_x} x ${pitch_y} um grid hold [llength $spare_masters] cells each in the planned mix [lrange $wrong_mix 0 3]"
+check {$spare_count == [dict size $grid] * [llength $spare_masters] && [llength $strays] == 0} \
+    "$spare_count spare cells, [llength $strays] off the grid [lrange $strays 0 3]"
+check {$spare_pct >= 1.5 && $spare_pct <= 3.0} [format "spare cells are %.2f%% of %d standard cells" $spare_pct $standard_cells]
+check {[llength $far] == 0} "every spare cell lies within 40 um of its grid point [lrange $far 0 3]"
+check {$reach <= 230.0} [format "no standard-cell row is more than %.0f um from a cluster (at most 230)" $reach]
+check {[llength $untied] == 0} "every input of an unused spare is tied low in its own cluster [lrange $untied 0 3]"
+check {[llength $overloaded] == 0} "$tie_count spare ties drive at most 8 inputs each [lrange $overloaded 0 3]"
+check {[llength $sinks] == 0} "no spare input is on a clock net [lrange $sinks 0 3]"
+check {[llength $on_chain_spares] == 0} "no spare flop is on a scan chain [lrange $on_chain_spares 0 3]"
+if {!$spare_eco} {
+    check {[llength $used] == 0} "no spare drives a net [lrange $used 0 3]"
+}
 
 # ROUTED DESIGN
 # With ROUTED_ODB set, the routed database is read too: every signal wire

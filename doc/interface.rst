@@ -264,6 +264,24 @@ Header
 
 The header is eight 32-bit words in four beats. Word 2k is on ``fs_tdata[31:0]`` and word 2k + 1 on ``fs_tdata[63:32]`` of beat k.
 
+The header comes in two versions. The base and revision B as built send version 1. Metal revision 1 of each sends version 2, which adds the invalid flag in word 5 bit 31 and is otherwise the same. The version stands in word 4 and in the ``ID`` register, so a receiver can tell the two apart from either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Levels
+     - Format version
+     - ``ID`` (16 channels)
+   * - base and revision B
+     - ``goulburn_fmt``, ``goulburn_fmt_revb``
+     - 1
+     - 0x0000_0110
+   * - metal revision 1
+     - ``goulburn_fmt_m1``, ``goulburn_fmt_revb_m1``
+     - 2
+     - 0x0000_0210
+
 .. list-table::
    :header-rows: 1
 
@@ -290,7 +308,7 @@ The header is eight 32-bit words in four beats. Word 2k is on ``fs_tdata[31:0]``
      - ``CHANNELS``
    * -
      - 31:24
-     - format version, 1
+     - format version, 1 or 2
    * - 5
      - 0
      - missing 1PPS: a second began with no 1PPS edge since the last frame
@@ -310,8 +328,11 @@ The header is eight 32-bit words in four beats. Word 2k is on ``fs_tdata[31:0]``
      - 15:8
      - threshold sets applied so far, modulo 256
    * -
-     - 31:16
+     - 30:16
      - zero
+   * -
+     - 31
+     - invalid (version 2): 1 when bit 0 or bit 3 of this word is 1. Zero in version 1.
    * - 6
      - 31:0
      - user field (``USER`` register)
@@ -354,8 +375,8 @@ Registers are 32 bits wide, at word addresses. Bits not listed read as zero and 
    * - 0x000
      - ``ID``
      - RO
-     - 0x0000_0110
-     - 7:0 ``CHANNELS``, 15:8 format version (1)
+     - 0x0000_0110 or 0x0000_0210
+     - 7:0 ``CHANNELS``, 15:8 format version (1 or 2, see Header)
    * - 0x004
      - ``CTRL``
      - RW

@@ -404,3 +404,73 @@ Three mutants survive, and no run at the ports can tell them from the RTL within
 - The first register of the core side's view of the APB reset stuck at 1. That view then rises one ``clk`` cycle after the APB reset ends instead of two, still before a request can reach the core side.
 
 Release 1.1 had a fourth survivor, channel 10 of stream B's level counter latching its counted flag in every cycle except at its first mark. The flag only changes at an epoch start or a stop, and each channel's next sample after either is marked first, so the value used for a count never differs. In release 1.2 that mutant is proved equivalent and replaced.
+
+Metal revision 1
+----------------
+
+Metal revision 1 sends header format version 2, with the invalid flag in word 5 bit 31 (interface document, "Header"). Its levels ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1`` are verified on a patched copy, because the frozen RTL, model, testbench and vectors stay as they are. ``make eco-m1`` copies ``rtl/``, ``model/``, ``tb/`` and ``design.json`` to ``build/eco/m1`` and applies the patches in ``eco/m1/`` there:
+
+- ``rtl.patch`` sets ``FORMAT_VERSION`` to 2 in ``fmt_pkg`` and drives bit 31 of word 5 in the frame packer from flags 0 and 3 of the same descriptor.
+- ``model.patch`` makes the same change in the model. Its self-test checks the new header beats, the flag for each of the five flag bits alone, and the ``ID`` read.
+- ``testbench.patch`` points the copy's testbench at ``build/eco/m1/tests/cases/``, since the testbench names its vector folder in its source and ``signoff`` runs it from the project root.
+
+A patch that does not apply exactly stops the target. The copy's model must then pass its self-test, and the copy's ``model/gen_cases.py --check`` writes every case into ``build/eco/m1/tests/cases`` (``c12_split`` at 12 channels) and checks it against the model. The copy's own ``design.json`` names the copied RTL, testbench, model and vectors, and both metal revision configurations read it. The specification and the flow settings stay those of the project. The copy is made again whenever a patch, a copied source or ``eco/m1.mk`` changes in content.
+
+Regenerated vectors
+~~~~~~~~~~~~~~~~~~~
+
+Against the base's vectors, ``pins.txt`` is the same in every case. The frames differ only in beat 2, which holds words 4 and 5, and the operations only in the expected ``ID`` reads (0x210 in place of 0x110). Four runs send frames with the invalid flag set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - With bit 31 set
+     - Cause
+   * - ``pps_missing``
+     - 5
+     - 1 (sequence 2)
+     - missing 1PPS
+   * - ``pps_displaced``
+     - 8
+     - 2 (sequences 4 and 7)
+     - missing 1PPS, with resync
+   * - ``beat_faults``
+     - 6
+     - 4 (sequences 0, 1, 3 and 4)
+     - bad beat
+   * - ``apb``
+     - 7
+     - 1 (sequence 4)
+     - bad beat
+
+The other ten cases, ``c12_split`` among them, have no frame with bit 31 set. No frame has both causes. Frames with only the resync flag (``phases``, ``pps_displaced``), the dropped flag (``drop``) or the time-loaded flag (most runs) must keep bit 31 at 0, so the bench also sees a flag taken from the wrong bits.
+
+Checks
+~~~~~~
+
+- ``signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`` passes all twelve runs on the copy, in about 5 s of simulation. ``sustained`` gives ``frame_cycles`` 1600 and ``ready_pct`` 60, as in the base.
+- ``make eco-m1-function`` runs design, bench, mutants and coverage on the copy. Mutants: 28 of 30 caught over all modules and 19 of 20 in control logic. Coverage: 100% of lines (589 of 589) and 99.6% of branches (235 of 236, the scan-mode arm of ``fmt_reset_sync``). The three survivors are those of the base (see "Mutants").
+- ``make eco-m1-c12`` builds the copy at 12 channels and runs the copy's ``c12_split``, as ``make bench-c12`` does for the base.
+- ``make eco-m1-bad`` builds the copy's testbench on two designs that lack part of the change, and passes only when each run ends ``BENCH FAIL`` on the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - First miss
+   * - base RTL
+     - ``apb``
+     - ``ID`` read 00000110 where 00000210 is expected, and frame 0 beat 2 with 01101920 in word 4 where 02101920 is expected
+   * - patched RTL with the base's frame packer (version 2, no flag)
+     - ``pps_missing``
+     - frame 2 beat 2, 0000010102101920 where 8000010102101920 is expected
+   * -
+     - ``beat_faults``
+     - frame 0 beat 2, 0000011802101920 where 8000011802101920 is expected
+
+No mutant of the draw falls on the new flag logic. We therefore ran eight hand-made changes of it on the copy, through the ten scenarios of the bench: the flag from bit 0 alone, from bit 3 alone, from bits 0 and 3 both, with bit 1, 2 or 4 added, stuck at 1, and from the other buffer's descriptor. Each failed at least one run. These changes are not kept as a make target.
+
+The gate-level runs (``gatesim``) of the copy and every check of the metal-only ECO's netlist and layout are left to the full sign-off of the two levels, which was not run for these notes.

@@ -2,7 +2,7 @@ SHELL = /bin/bash
 SIGNOFF_CONFIG = signoff/goulburn_fmt.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all test ci function bench-c12 bench-c12-bad bench-random bench-random-bad
+.PHONY: all test ci function function-m1 bench-c12 bench-c12-bad bench-random bench-random-bad
 
 all: test
 
@@ -11,26 +11,46 @@ include model/model.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/revb.mk
+include eco/m1.mk
+include flow/m1.mk
 
 # FUNCTION
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
+# The metal revision's bench on the patched copy. Both metal revisions share
+# the copy, so one run serves them.
+function-m1: eco-m1
+	signoff run signoff/goulburn_fmt_m1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_function_m1
+
 # CI
 # The function checks and the flow to global placement run side by side,
 # then the early sign-off and the floorplan check read the placed database.
+# The metal revision's patched copy is built, synthesized and benched beside
+# them, and every level gets its early sign-off.
 test:
 	$(MAKE) function & function_job=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	test $$place_status -eq 0 -a $$function_status -eq 0
+	$(MAKE) eco-m1
+	$(MAKE) eco-m1-synth & synth_job=$$!; \
+	$(MAKE) function-m1; bench_status=$$?; \
+	wait $$synth_job; synth_status=$$?; \
+	test $$bench_status -eq 0 -a $$synth_status -eq 0
 	$(MAKE) early
+	$(MAKE) early-revb
+	$(MAKE) early-m1
+	$(MAKE) early-revb-m1
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-spares-bad
 	$(MAKE) bench-c12
 	$(MAKE) bench-c12-bad
 	$(MAKE) bench-random
 	$(MAKE) bench-random-bad
+	$(MAKE) eco-m1-c12
+	$(MAKE) eco-m1-bad
 
 ci: test
 

@@ -521,6 +521,66 @@ The plan expected about 5,800 flops and 31,000 cells. The corner turns and level
 - Below the taps the tree builder builds the leaves with named buffers: ``sg13g2_buf_4`` for every leaf of at most 8 flops (about 45 fF), ``sg13g2_buf_8`` for its branches and roots, the clock gates clustered within 150 um, and no dummy loads. Left to choose, it took ``sg13g2_buf_16`` for all 1,180 leaves and branches of release 1.1, 30 mW of its 74.8 mW (``runs/30_clock_tree.rst``). ``flow/clock_balance.tcl`` then delays every leaf net that arrives more than 0.35 ns before the latest register on the placement estimate by an ``sg13g2_buf_2``, and moves early registers off a net that also drives buffers onto a buffer of their own.
 - Every stage estimates wires with sign-off's capacitance scale for its corner (1.12 times nominal at slow, 0.88 at fast; ``flow/layer_rc.tcl``), and the ECO on the routed database reads one extracted SPEF a corner at the same scale. Before its repair the ECO gives each driver that is over its load limit in that view a buffer beside it that takes all its loads, since the repair itself judges nets by its own estimate and left two such nets in run 26.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a late functional change can be made in the metal layers alone. The plan was drawn from the netlist and the floorplan before any change was mapped onto it, and it is not redrawn around a change.
+
+- The spares are about 2% of the placed standard cells: 660 against the 33,314 cells of run 32, in 44 clusters of 15.
+- A cluster's mix follows the cells that the synthesized netlist uses most, leaving out the buffers that repair adds, the tie cells and the clock cells. In run 32's netlist NAND2, OAI21, inverters, NOR2, AOI21 and AOI22 are 84% of the logic gates, and MUX2, XNOR2 and XOR2 the rest that a patch of control logic needs. Three inverters serve polarity fixes, which most patches need, and the two buffer sizes serve a short net and a long one. One scan flop per cluster allows a new register stage.
+- The clusters stand on a regular grid of 230 x 160 um, at x = 173 um + 230 k and y = 80 um + 160 j of the die, at every point that lies on standard-cell rows, 20 um inside the core and 10 um clear of a macro. The columns are centred on the core, so that both ends keep 163 um of margin. This gives 15 clusters in the north band (y = 560 um), 15 at the height of the inner channel (y = 240 um: 4 in the west region, 8 in the channel, 3 in the east region) and 7 in each of the rows at y = 400 um and y = 80 um, which reach only the end regions. The farthest point of the standard-cell rows from a cluster is 225 um away, at the core's corners. The column gaps, whose soft blockages keep logic out, are not counted.
+- Every input of a cluster is tied low by one of its four ``sg13g2_tielo`` cells, eight inputs a tie at most (the kit's fanout limit). A metal-only change frees an input by cutting it from its tie net. Outputs are open.
+- The spare flop's clock, data, scan data, scan enable and reset pins are tied too, so it is no sink of the clock tree and on no scan chain. Its Q stays open.
+- The spares are created after global placement (``flow/spares.tcl``), after scan stitching, so the chains, the clock tree, the design's flops and the outline are those of a base without them. The logic spares and their ties are marked ``dont_touch`` at once. The flops are marked after the clock tree is built, since the tree builder stops on a flop that it may not touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - In the base
+   * - ``sg13g2_inv_1``
+     - 3
+     - 132
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 88
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 88
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 44
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 44
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 44
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 44
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 44
+   * - ``sg13g2_buf_2``
+     - 1
+     - 44
+   * - ``sg13g2_buf_8``
+     - 1
+     - 44
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 44
+   * - spare cells
+     - 15
+     - 660
+   * - ``sg13g2_tielo``
+     - 4
+     - 176
+
+A cluster is named ``spare_rROW_cCOLUMN`` after its grid point, and its cells ``spare_rROW_cCOLUMN_CELL_INDEX``. The floorplan check holds the placed design to this plan: the count and mix of every cluster, the grid and its reach (at most 230 um), each cell within 40 um of its point, every input on a tie of its own cluster, and no spare on a clock net or a scan chain.
+
 RTL freeze
 ----------
 
@@ -543,3 +603,60 @@ The RTL is frozen at commit 0b7cc79, whose RTL is that of commit 5ec1611 with on
 The figures are those of the flow's synthesis and floorplan of this RTL (``build/flow``, the run that the routed layout starts from).
 
 Two RTL changes were made after the freeze, each for a reason named in its commit. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6, from run 19's failing setup paths). The register groups that load in few cycles have clock gates of their own (commit a1c3878, from release 1.1's power report in the sustained workload), which leaves 24,454 cells at synthesis (22,896 logic cells), 7,783 flops and 203 clock gates (run 32). Neither change moved the outline.
+
+Metal revision 1
+----------------
+
+From metal revision 1 on, header word 5 bit 31 is the invalid flag and the format version is 2 (interface document, "Header"). The change is made after the base layers are committed, so it is a metal-only ECO on the routed database of the base and on that of revision B. It gives the levels ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``.
+
+- The frozen design's RTL, scripts and vectors stay as they are, so that make rebuilds the base and revision B exactly. The RTL change and the reference model change are patches in ``eco/m1/``, which make applies to a copy in ``build/eco/m1``. The copy's vectors are regenerated from the patched model and checked against it, and the copy's RTL is synthesized with the base's synthesis settings. The metal revisions are compared with that netlist (``equiv``) and with the patched RTL (``rtl``), and their bench, mutants and coverage run on the copy.
+- No cell is added, removed, resized or moved. Only spare cells and the cut nets change their connections. The ECO script (``flow/m1/eco.tcl``) finds every object by query on the routed database, so the same script serves both revisions.
+
+Mapping in the base
+~~~~~~~~~~~~~~~~~~~
+
+The header register (``u_frame_packer.header_beat``) holds one 64-bit header beat, formed a cycle ahead from ``next_index``, ``next_buffer`` and the descriptors. Word 4 is beat 2's low half and word 5 its high half, so bit 24 of the beat carries the version's bit 0 and bit 25 its bit 1 in beat 2, and bit 63 carries word 5 bit 31. Each of these three flops has a D input of its own, a NAND/OAI tree over the four beats' fields, with the constant of beat 2 folded in by synthesis. In the base these flops lie far apart (bit 24 in the west region, bit 25 and bit 63 in the inner channel).
+
+The ``ID`` read is the constant 0x0000_0110 in the core domain's read select. Synthesis folds it into the read data of bits 4 and 8, so it has no gate or flop of its own. The read data is held in ``u_apb_bridge.rdata_hold``, in the west region.
+
+Patch
+~~~~~
+
+The ECO cuts the D net of each of the five flops below at the flop and puts a small cone of spare gates in front of it. ``beat2`` is the decode of ``next_index`` = 2, ``invalid`` the mux on ``next_buffer`` of the two buffers' flags 0 and 3, and ``id_read`` the decode of the held APB address of ``ID`` (all ten word-address bits zero).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - New D
+     - Last gate
+   * - ``header_beat[24]``
+     - old D and not ``beat2``
+     - MUX2, old D on A1, select not ``beat2``, A0 tied low
+   * - ``header_beat[25]``
+     - old D or ``beat2``
+     - MUX2, old D on A0, ``beat2`` on A1 and on the select
+   * - ``header_beat[63]``
+     - old D or (``beat2`` and ``invalid``)
+     - MUX2, as for bit 25
+   * - ``rdata_hold[8]``
+     - old D and not ``id_read``
+     - MUX2, as for bit 24
+   * - ``rdata_hold[9]``
+     - old D or ``id_read``
+     - NAND2 of the inverted old D and not ``id_read``
+
+The header bits' old D nets are already the slowest paths into these flops (0.81 ns of setup slack at slow into bit 63, 1.40 ns into bit 25 and 2.77 ns into bit 24 on run 32), so each enters one data input of a mux and passes a single gate. The new terms have more than 4 ns to spare.
+
+Each gate takes the free spare of its kind nearest the registers that it serves, in the order of the patch. A source is tapped on the net of its register's buffer tree nearest the gate that still has room under the fanout limit of 8. A source more than 200 um from its gate is tapped through the ``sg13g2_buf_2`` of a cluster within 100 um of the net, where one is free, so that the long wire loads no driver of the base. ``beat2`` and ``invalid`` reach bit 63 in the inner channel over about 1.5 mm through the clusters' ``sg13g2_buf_8``. Each input that a gate takes is cut from its tie. A tie that loses all its loads stays in place with its output open, like an unused spare.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins change are routed again: the cut D nets, the new nets between spares, and each source net that gains a spare input. The router finishes them on Metal1 to Metal5 in the first attempt, and the layers that changed are read from the databases. Holding Metal4, Metal5 and the vias above them needs a route of the changed nets alone with every other net fixed, which the closing notes of the sign-off tool describe for a DEF. TopMetal1 and TopVia1 carry only the grid, which no step changes.
+
+Timing
+~~~~~~
+
+The new header terms start at ``next_index``, ``next_buffer`` and the descriptor flags, which sit in the inner channel and the west region, and add up to five gate levels and about 1.5 mm of new wire ahead of the header register's mux. The old paths gain one mux. The path from the held APB address into ``rdata_hold`` is part of the bridge crossing and is bounded to two ``clk`` periods, like the bridge's other held values. Hold on the new paths is judged at fast, where the gates' own delay adds to the path.
+

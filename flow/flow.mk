@@ -9,8 +9,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-image cts route eco gds route-image signoff early check-floorplan \
-	check-floorplan-bad check-routed check-routed-bad channel-usage channel-usage-bad power-report
+.PHONY: synth floorplan place place-image spare-image cts route eco gds route-image signoff signoff-base early early-revb \
+	early-m1 early-revb-m1 check-floorplan \
+	check-floorplan-bad check-floorplan-spares-bad check-routed check-routed-bad channel-usage channel-usage-bad power-report
 
 # STAGES
 synth:
@@ -25,6 +26,10 @@ place:
 place-image: place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_WORK)/units.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/unit_image.tcl
+
+spare-image: place
+	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_WORK)/spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/spare_image.tcl
 
 cts:
 	$(ORFS) cts
@@ -72,33 +77,64 @@ route-image: gds
 
 # SIGN-OFF
 # The whole build from a clean checkout, then signoff and the project's own
-# checks, for the base and then for revision B (flow/revb.mk). Every step
-# runs even after a miss, and the target fails if any failed. It takes
-# hours, so it stays out of CI. SIGNOFF_ARGS=--record writes
-# runs/signoff.csv after a change that moves the main figures.
+# checks at every level: the base, revision B (flow/revb.mk) and the metal
+# revisions of both (flow/m1.mk). Independent levels run side by side, two
+# at a time at 8 threads each, and each branch writes its log to
+# build/signoff/logs. Every step runs even after a miss, and the target
+# fails if any failed. It takes hours, so it stays out of CI.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves
+# the main figures.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = build/signoff/logs
+
+# run_branch NAME TARGETS: the targets in order, every one run, into the
+# branch's log; the branch fails if any target failed.
+define run_branch
+status=0; for target in $(2); do \
+    echo "== make $$target" >> $(SIGNOFF_LOGS)/$(1).log; \
+    $(MAKE) --no-print-directory $$target >> $(SIGNOFF_LOGS)/$(1).log 2>&1 || \
+        { status=1; echo "signoff: make $$target failed (branch $(1))" | tee -a $(SIGNOFF_LOGS)/$(1).log; }; \
+done; exit $$status
+endef
 
 signoff:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) build/eco build/signoff build/checks
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) eco-m1
+	$(MAKE) eco-m1-synth
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/goulburn_fmt $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-bad || status=1; \
-	$(MAKE) check-routed || status=1; \
-	$(MAKE) check-routed-bad || status=1; \
-	$(MAKE) revb || status=1; \
-	$(MAKE) revb-signoff || status=1; \
-	$(MAKE) revb-checks || status=1; \
-	$(MAKE) check-frozen || status=1; \
-	$(MAKE) check-frozen-bad || status=1; \
-	$(MAKE) check-routed-revb || status=1; \
-	$(MAKE) check-routed-revb-bad || status=1; \
+	( $(call run_branch,base,signoff-base) ) & base=$$!; \
+	( $(call run_branch,revisions,revb m1) ) & revisions=$$!; \
+	wait $$base || status=1; wait $$revisions || status=1; \
+	( $(call run_branch,revb,signoff-revb signoff-m1) ) & revb=$$!; \
+	( $(call run_branch,revb_m1,revb-m1 signoff-revb-m1) ) & revb_m1=$$!; \
+	wait $$revb || status=1; wait $$revb_m1 || status=1; \
+	grep -h '^SIGNOFF \|^signoff: make' $(SIGNOFF_LOGS)/*.log; \
+	exit $$status
+
+# Each level's sign-off and own checks, every one run even after a miss
+signoff-base:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/signoff/goulburn_fmt $(SIGNOFF_ARGS) || status=1; \
+	for target in checks checks-bad check-routed check-routed-bad; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 # CHECKS
+# The early sign-off of every level. Revision B keeps the base's placement
+# and is judged on it with its own constraints. The metal revisions are not
+# placed in CI, so they are judged on the patched RTL's synthesis.
 early: place
 	signoff run signoff/goulburn_fmt.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
+
+early-revb: place
+	signoff run signoff/goulburn_fmt_revb.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early_revb
+
+early-m1: eco-m1-synth
+	signoff run signoff/goulburn_fmt_m1.toml --early $(ECO_M1_SYNTH) --out build/signoff_early_m1
+
+early-revb-m1: eco-m1-synth
+	signoff run signoff/goulburn_fmt_revb_m1.toml --early $(ECO_M1_SYNTH) --out build/signoff_early_revb_m1
 
 CHECK_FLOORPLAN = FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
     FLOW_SDC=$(CURDIR)/constraints/goulburn_fmt_func.sdc FLOW_LIBERTY="$(FLOW_LIBERTY)" \
@@ -121,6 +157,28 @@ check-floorplan-bad: place
 	else \
 	    echo "check-floorplan-bad: the check failed on the bad input, as it must"; \
 	fi
+
+# tests/cases/spares/make_spare_case.tcl copies the placed database with one
+# spare moved off its grid point, one spare input on the clock and one spare
+# removed, and the spare plan's checks must fail on each.
+SPARES_BAD_DIR = build/checks/spares_bad
+SPARES_BAD_REASONS = 'hold 15 cells each in the planned mix spare_r3_c05' 'within 40 um of its grid point {spare_r0_c00' \
+	'tied low in its own cluster spare_r1_c00_inv_1_0/A' 'no spare input is on a clock net spare_r1_c00_inv_1_0/A'
+
+check-floorplan-spares-bad: place
+	@mkdir -p $(SPARES_BAD_DIR)
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(SPARES_BAD_DIR)/spares_bad.odb \
+	    openroad -no_init -no_splash -threads 1 -exit tests/cases/spares/make_spare_case.tcl
+	@FLOW_CONFIG=$(FLOW_CONFIG) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(SPARES_BAD_DIR)/spares_bad.odb \
+	    FLOW_SDC=$(CURDIR)/constraints/goulburn_fmt_func.sdc FLOW_LIBERTY="$(FLOW_LIBERTY)" \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(SPARES_BAD_DIR)/check.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|FIGURE spare)' $(SPARES_BAD_DIR)/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-spares-bad: the check passed a bad input" >&2; exit 1; fi; \
+	for reason in $(SPARES_BAD_REASONS); do \
+	    if ! grep -q "^FAIL: .*$$reason" $(SPARES_BAD_DIR)/check.log; then \
+	        echo "check-floorplan-spares-bad: no failure '$$reason'" >&2; exit 1; fi; \
+	done; \
+	echo "check-floorplan-spares-bad: the moved, clocked and missing spares were all seen, as they must be"
 
 # The same check with the routed database as well (make signoff). Its bad
 # input lowers the highest routing layer to Metal4 in a copy of the

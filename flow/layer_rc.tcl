@@ -27,7 +27,7 @@ set via_resistance {
     Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3
     TopVia1 4.0E-3 TopVia2 2.2E-3
 }
-set ::cap_scale_by_corner {slow 1.12 fast 0.88 typ 1.0}
+source [file join [file dirname [info script]] spef_scale.tcl]
 
 set layer_rc_corners {}
 if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
@@ -57,25 +57,3 @@ foreach corner $layer_rc_corners {
 # SCALED EXTRACTION
 # The flow's extraction is nominal. The ECO and the final report time each
 # corner from a copy with sign-off's scale in its C_UNIT line.
-proc write_corner_spef {spef corner copy} {
-    if {![dict exists $::cap_scale_by_corner $corner]} {
-        error "layer_rc.tcl: no capacitance scale for corner $corner"
-    }
-    set scale [dict get $::cap_scale_by_corner $corner]
-    set in [open $spef r]
-    set out [open $copy w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-        if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-            set line "*C_UNIT $scale PF"
-            set scaled 1
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-    if {!$scaled} {
-        error "layer_rc.tcl: no '*C_UNIT 1 PF' line in $spef"
-    }
-    puts "Scaled extraction: [file tail $copy] at $scale times the capacitance"
-}

@@ -9,7 +9,7 @@ REVB_ORFS = REVB_SDC_FILE=$(REVB_SDC) $(ORFS) FLOW_VARIANT=revb
 REVB_SCRIPTS = flow/revb/pins.tcl flow/revb/eco.tcl flow/revb/room.tcl flow/eco_extract.tcl $(REVB_SDC) \
     constraints/goulburn_fmt_func.sdc constraints/goulburn_fmt_clocks.sdc constraints/goulburn_fmt_crossings.sdc
 
-.PHONY: revb revb-signoff revb-checks revb-image check-frozen check-frozen-bad check-routed-revb check-routed-revb-bad
+.PHONY: revb revb-signoff signoff-revb revb-checks revb-image check-frozen check-frozen-bad check-routed-revb check-routed-revb-bad
 
 revb: $(REVB_GDS)
 
@@ -30,7 +30,14 @@ $(REVB_GDS): $(FLOW_RESULTS)/6_final.odb $(FLOW_FILL_CONFIG) $(REVB_SCRIPTS)
 
 # SIGN-OFF
 revb-signoff:
-	signoff run signoff/goulburn_fmt_revb.toml -j 8 --out build/signoff/goulburn_fmt_revb $(SIGNOFF_ARGS)
+	signoff run signoff/goulburn_fmt_revb.toml -j 7 --out build/signoff/goulburn_fmt_revb $(SIGNOFF_ARGS)
+
+signoff-revb:
+	status=0; \
+	for target in revb-signoff revb-checks check-frozen check-frozen-bad check-routed-revb check-routed-revb-bad; do \
+	    $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 # FROZEN CELLS
 # scripts/compare_frozen.tcl compares the revision's database with the

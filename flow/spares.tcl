@@ -102,6 +102,19 @@ foreach point $points {
     incr cluster_count
 }
 
+# SUPPLIES
+# The grid's connection rules live in the floorplan's session, so the new
+# cells' supply pins are joined here by name.
+set supplies [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach {pin net} $supplies {
+        [$inst findITerm $pin] connect $net
+    }
+}
+
 # The logic spares and ties are kept from repair. The flops are marked after
 # the clock tree (flow/clock_tree_repair.tcl), since the tree builder stops
 # on a flop that it may not touch.

@@ -1,11 +1,12 @@
 # HAND-OFF VIEWS
 # One set for each revision in VIEWS_DIR/REVISION, from the revision's final
-# database in FLOW_WORK. The base's comes from make gds, and a missing one
-# stops make. Revision B's is remade by make revb's rule when it is older
-# than the base or the ECO scripts. Run without -j, since each OpenROAD
+# database in FLOW_WORK: the base, revision B and the metal revisions m1 and
+# revb_m1. The base's comes from make gds, and a missing one stops make. The
+# others are remade by their ECO rules when they are older than their start
+# or the ECO scripts. Run without -j, since each OpenROAD
 # session already takes VIEWS_THREADS.
 VIEWS_DIR ?= build/views
-REVISIONS ?= base revb
+REVISIONS ?= base revb m1 revb_m1
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
@@ -18,8 +19,14 @@ VIEWS_SDC_func_base = constraints/goulburn_fmt_func.sdc
 VIEWS_SDC_shift_base = constraints/goulburn_fmt_shift.sdc
 VIEWS_SDC_func_revb = constraints/goulburn_fmt_revb_func.sdc
 VIEWS_SDC_shift_revb = $(firstword $(wildcard constraints/goulburn_fmt_revb_shift.sdc) constraints/goulburn_fmt_shift.sdc)
+VIEWS_SDC_func_m1 = $(VIEWS_SDC_func_base)
+VIEWS_SDC_shift_m1 = $(VIEWS_SDC_shift_base)
+VIEWS_SDC_func_revb_m1 = $(VIEWS_SDC_func_revb)
+VIEWS_SDC_shift_revb_m1 = $(VIEWS_SDC_shift_revb)
 VIEWS_FRAME_SIDE_base = east
 VIEWS_FRAME_SIDE_revb = south
+VIEWS_FRAME_SIDE_m1 = east
+VIEWS_FRAME_SIDE_revb_m1 = south
 
 .PHONY: views check-views check-views-bad $(addprefix views-,$(REVISIONS)) $(addprefix check-views-,$(REVISIONS))
 
@@ -53,7 +60,7 @@ $$($(1)_VIEWS)/goulburn_fmt.lef: $$($(1)_FINAL).odb flow/views/abstract.tcl
 	    { tail -20 $$($(1)_VIEWS)/logs/abstract.log; rm -f $$@; exit 1; }
 
 # PARASITICS
-$$($(1)_SPEF) &: $$($(1)_FINAL).odb flow/views/extract.tcl
+$$($(1)_SPEF) &: $$($(1)_FINAL).odb flow/views/extract.tcl flow/spef_scale.tcl
 	@mkdir -p $$($(1)_VIEWS)/logs
 	ODB=$$< SPEF_DIR=$$($(1)_VIEWS) $(VIEWS_OPENROAD) flow/views/extract.tcl > $$($(1)_VIEWS)/logs/extract.log 2>&1 || \
 	    { tail -20 $$($(1)_VIEWS)/logs/extract.log; rm -f $$($(1)_SPEF); exit 1; }

@@ -18,9 +18,11 @@ include flow/m1.mk
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
-# The metal revision's bench on the patched copy. Both metal revisions share
-# the copy, so one run serves them.
-function-m1: eco-m1
+# The metal revision's bench on the patched copy, which make eco-m1 builds
+# first. Both metal revisions share the copy, so one run serves them. It has
+# no prerequisite, because it runs beside the copy's synthesis, and two
+# makes that check the copy at once race on its checksum file.
+function-m1:
 	signoff run signoff/goulburn_fmt_m1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_function_m1
 
 # CI

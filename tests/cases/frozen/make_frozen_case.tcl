@@ -14,9 +14,11 @@ foreach cell [get_lib_cells */*] {
 
 read_db $::env(REVISION_ODB)
 set block [ord::get_db_block]
+# The design's own flops: spare flops are dont_touch, which odb enforces on
+# a change of master.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $register_masters} {
+    if {[[$inst getMaster] getName] in $register_masters && ![$inst isDoNotTouch]} {
         lappend flops [list [$inst getName] $inst]
     }
 }

@@ -1,18 +1,44 @@
 Goulburn-FMT integration notes
 ==============================
 
-Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two revisions ship. They differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
+Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two floorplans ship, the base and revision B, which differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Each comes in two header formats: as built (format version 1), and metal revision 1 (format version 2), made from the same base layers by a metal-only ECO. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
 
-These notes describe release 1.2. It sizes the clock tree's leaf, branch and gate buffers to their loads without dummy loads, adds 103 clock gates to the RTL (commit a1c3878) and 0.50 nF of decap cells, and about halves the block's power (see Power).
+These notes describe release 1.3. It adds 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and makes metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
 
-Both revisions are signed off by run 33, ``make signoff`` from a clean checkout of commit 9896886, which ended SIGNOFF PASS at both levels. It rebuilt the databases of run 32, the flow in the working checkout at commit 10529e3, with the same logs and sign-off figures, since the commits between the two change limits, the pending list and documents only. On those databases the base has setup +0.247 ns and hold +0.008 ns at worst, revision B +0.192 ns and +0.008 ns, and no pin is over its slew or load limit. Release 1.1 was signed off by run 28, ``make signoff`` from a clean checkout of commit 585cf72, with revision B at commit e7e9664.
+All four levels are signed off by run 36, ``make signoff`` from a clean checkout of commit 5c96a23 beside the working checkout, which ended SIGNOFF PASS at ``goulburn_fmt``, ``goulburn_fmt_revb``, ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``. On those databases every level has setup +0.345 ns and hold +0.034 ns at worst (the base's read path and its scan input path), and no pin is over its slew or load limit. Release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
 
-Every figure below is marked with the run whose database it was taken from, and the view figures come from views built on run 32's databases.
+Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 36's databases of the base and revision B. The metal revisions' views were built and checked on run 35's databases.
 
 Views
 -----
 
-``make views`` writes one set for each revision into ``build/views/base`` and ``build/views/revb``, from the revision's final database in the flow's work area. ``make views REVISIONS=base`` builds the base alone. None of the views is committed.
+``make views`` writes one set for each of four databases into ``build/views/base``, ``build/views/revb``, ``build/views/m1`` and ``build/views/revb_m1``, from the database's final layout in the flow's work area. ``make views REVISIONS=base`` builds the base alone. None of the views is committed. The chip takes the set of its floorplan and of the header format that its correlators read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Level
+     - Frame stream pins
+     - Header format version
+   * - ``base``
+     - ``goulburn_fmt``
+     - east edge, 3.2 ns budgets
+     - 1
+   * - ``revb``
+     - ``goulburn_fmt_revb``
+     - eastern 600 um of the south edge, 4.4 ns budgets
+     - 1
+   * - ``m1``
+     - ``goulburn_fmt_m1``
+     - east edge, 3.2 ns budgets
+     - 2 (invalid flag in header word 5 bit 31)
+   * - ``revb_m1``
+     - ``goulburn_fmt_revb_m1``
+     - eastern 600 um of the south edge, 4.4 ns budgets
+     - 2
+
+A metal revision has the base layers of its start, so its cells, their places, the clock tree, the pins and the abstract's outline and obstructions are those of the base or of revision B. It differs in the wiring of the nets that its ECO touched and in the connections of the spare cells it used, and so in its netlist, its SPEF and its timing models. The layers that change are listed in the README. A chip built on the base's or revision B's base layers can take metal revision 1 by its metal masks alone.
 
 .. list-table::
    :header-rows: 1
@@ -347,27 +373,27 @@ The block's tree starts at the ``clk`` pin on the north edge and has its own tru
      - ``apb_pclk`` tree path, min to max (model)
      - ``apb_pclk`` mean arrival
    * - slow
-     - 1.661 to 2.132 ns
-     - 1.886 ns
-     - 2.342 ns
-     - 0.490 to 0.553 ns
-     - 0.514 ns
+     - 1.649 to 2.219 ns
+     - 1.865 ns
+     - 2.425 ns
+     - 0.495 to 0.603 ns
+     - 0.516 ns
    * - typical
-     - 1.080 to 1.378 ns
-     - 1.224 ns
-     - 1.484 ns
-     - 0.317 to 0.354 ns
+     - 1.067 to 1.426 ns
+     - 1.208 ns
+     - 1.516 ns
+     - 0.317 to 0.389 ns
      - 0.330 ns
    * - fast
-     - 0.756 to 0.940 ns
-     - 0.843 ns
-     - 0.921 ns
-     - 0.221 to 0.244 ns
-     - 0.229 ns
+     - 0.740 to 0.968 ns
+     - 0.833 ns
+     - 0.955 ns
+     - 0.219 to 0.266 ns
+     - 0.228 ns
 
-Every figure in the table is from run 32's base database. The model and mean figures come from the views (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` on run 32. That check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, which the model's arcs leave out, and it scales resistance as well as capacitance (by 1.17 at slow and 0.83 at fast, ``scripts/extract_corners.tcl``). It reads the platform's copy of the standard-cell Liberty, as the flow, sign-off and the views do. Its latest arrival is later than the model's longest tree path at slow and typical, and 19 ps earlier at fast.
+Every figure in the table is from run 36's base database, the base with its spare cells. The model and mean figures come from the views built on it (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 36. That check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, which the model's arcs leave out, and it scales resistance as well as capacitance (by 1.17 at slow and 0.83 at fast, ``scripts/extract_corners.tcl``). It reads the platform's copy of the standard-cell Liberty, as the flow, sign-off and the views do. Its latest arrival is later than the model's longest tree path at slow and typical, and 13 ps earlier at fast.
 
-The new tree moved the mean ``clk`` arrival from 1.683 to 1.886 ns at slow (run 28 to run 32), so the top's balance must be taken from the new models. In run 32's sign-off, which counts the driver and derate, the mean ``clk`` arrival was 1.947 ns at slow and the port registers lay within 0.238 ns of it (at most 0.5 ns).
+Release 1.2's tree moved the mean ``clk`` arrival from 1.683 to 1.886 ns at slow (run 28 to run 32), and the spares of release 1.3 to 1.865 ns (run 36), so the top's balance must be taken from the new models. The skew at slow rose from 0.499 to 0.593 ns, inside the 0.6 ns limit. In run 36's sign-off, which counts the driver and derate, the mean ``clk`` arrival was 1.927 ns at slow and the port registers lay within 0.212 ns of it (at most 0.5 ns).
 
 Revision B keeps the base's tree. On run 32 ``make check-frozen`` found its 7,784 flops and latches, 203 clock gates and 2,193 clock buffers and inverters unchanged in master and place, and none of its 33,314 standard cells added, resized or moved. The timing models of its run 32 views give the base's longest tree paths and ``clk`` mean arrivals to the picosecond, and shortest tree paths and ``apb_pclk`` mean arrivals within 2 ps of the base's. The clock check on revision B (``make revb-checks`` on run 32) gave the base's insertion delays within 1 ps and skews of 0.500, 0.314 and 0.177 ns at slow, typical and fast.
 
@@ -378,11 +404,11 @@ The block's supply pins are TopMetal1 straps, 2.2 um wide, running north to sout
 
 The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in either revision's GDS of run 32). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
 
-In the sustained workload at typical the base drew 38.22 mW in run 32's sign-off (clock network 12.54, sequential 18.73, combinational 4.82 and macros 2.12 mW), and revision B 38.30 mW. Release 1.1 drew 74.81 mW (run 28). The activity comes from a simulation without cell delays, so glitch power is left out.
+In the sustained workload at typical the base drew 38.55 mW in run 36's sign-off (clock network 12.87, sequential 18.72, combinational 4.82 and macros 2.12 mW). Release 1.2 drew 38.22 mW (run 32) and release 1.1 74.81 mW (run 28). The activity comes from a simulation without cell delays, so glitch power is left out.
 
-In run 32 the static IR drop inside the base was 0.119% on VDD (1.43 mV) and 0.095% on VSS (1.14 mV) at that power, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default). Revision B's sign-off read the same drops. The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
+In run 36 the static IR drop inside the base was 0.097% on VDD (1.16 mV) and 0.087% on VSS (1.05 mV) at that power, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default). The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
 
-The block holds 12,356 decap cells (10,523 ``sg13g2_decap_8`` and 1,833 ``sg13g2_decap_4``) with 0.50 nF in all, placed before detailed routing where the static drop was highest (run 32). The amount is ten times the switched capacitance of the clock network, not a figure derived from a drop target. They are drawn in the GDS and left out of the netlist.
+The block holds 12,455 decap cells with 0.50 nF in all, placed before detailed routing where the static drop was highest (run 36; 12,356 in run 32). The amount is ten times the switched capacitance of the clock network, not a figure derived from a drop target. They are drawn in the GDS and left out of the netlist.
 
 Resets
 ------

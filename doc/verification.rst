@@ -473,4 +473,4 @@ Checks
 
 No mutant of the draw falls on the new flag logic. We therefore ran eight hand-made changes of it on the copy, through the ten scenarios of the bench: the flag from bit 0 alone, from bit 3 alone, from bits 0 and 3 both, with bit 1, 2 or 4 added, stuck at 1, and from the other buffer's descriptor. Each failed at least one run. These changes are not kept as a make target.
 
-The gate-level runs (``gatesim``) of the copy and every check of the metal-only ECO's netlist and layout are left to the full sign-off of the two levels, which was not run for these notes.
+In the sign-off of run 35's metal revision of the base, the gate-level runs (``gatesim``) of the copy's bench passed on the patched synthesis and on the ECO's netlist (24 of 24), and ``rtl`` proved the ECO's netlist against the patched RTL (``runs/35_release_1_3.rst``).

@@ -1,61 +1,76 @@
 # Goulburn-FMT
 
-Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of a polyphase filter bank, requantizes every channel sample to 2 bits against a threshold of its own, corner-turns 800-sample epochs into a double-buffered reorder memory of eight 512 x 32 SRAMs and sends each epoch, aligned to the station's 1PPS, as one 6,432-byte frame on a 64-bit AXI4-Stream. It is one flat block in IHP SG13G2 at 120 MHz, with APB access to thresholds, header fields and level counts. It ships in two revisions: the base, with the frame stream on the east edge, and revision B, made from the base's routed database by ECO, with the frame stream on the eastern 600 um of the south edge and 4.4 ns budgets on it.
+Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of a polyphase filter bank, requantizes every channel sample to 2 bits against a threshold of its own, corner-turns 800-sample epochs into a double-buffered reorder memory of eight 512 x 32 SRAMs and sends each epoch, aligned to the station's 1PPS, as one 6,432-byte frame on a 64-bit AXI4-Stream. It is one flat block in IHP SG13G2 at 120 MHz, with APB access to thresholds, header fields and level counts. It ships in two floorplans: the base, with the frame stream on the east edge, and revision B, made from the base's routed database by ECO, with the frame stream on the eastern 600 um of the south edge and 4.4 ns budgets on it. Each also ships as metal revision 1, a metal-only ECO from the base's spare cells that sends header format version 2.
 
-![Routed layout of the base, run 33](runs/route_layout.png)
+![Routed layout of the base with its spare cells, run 36](runs/route_layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 hands both revisions over again, with the block's power taken from 74.81 mW to 38.22 mW in the sustained workload at typical, against the new limit of 60 mW. The clock tree builder had put an `sg13g2_buf_16` at every leaf and branch (30 mW); its leaves, branches and gate buffers are now sized to their loads and balanced without dummy loads (`runs/30_clock_tree.rst`). 103 more clock gates stand in front of the 3,383 flops that loaded in few cycles (`runs/31_register_clocks.rst`). Decap cells (0.50 nF) go in before detailed routing, and the flow's final report times each corner at sign-off's capacitance scale.
+Release 1.3 puts spare cells into the base and makes the first late change as a metal-only ECO on the routed databases of both revisions. The change, metal revision 1, adds the invalid flag in header word 5 bit 31 and raises the format version to 2 (`doc/interface.rst`), so the block now ships as four levels: the base and revision B as before (format version 1), and `goulburn_fmt_m1` and `goulburn_fmt_revb_m1`, which keep their base layers (format version 2).
 
-- Run 33, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 9896886, gave SIGNOFF PASS at `goulburn_fmt` and at `goulburn_fmt_revb`, exit 0, with every own check passing and failing on its bad input (`runs/33_signoff.rst`). Its base equals that of run 32, the development build (`runs/32_release_1_2.rst`).
-- Release 1.1 is commit 100567a. It was signed off by runs 28 and 29 and builds from its own checkout with `make signoff`.
-
-Closed in this release: the power goal of both revisions, and the review findings on the weak gate of release 1.1's worst path (one-size gates on long wires are buffered at placement), on the gap between the flow's final timing and sign-off's (0.5 ns on run 29, under 1 ps on run 32's worst paths) and on decap cells. Everything closed in release 1.1 stays closed: the specification, the reference model, the RTL at 16 channels, the testbench with mutants, coverage and random-start resets, the layout, timing in every mode and at every corner, the clock tree within its limits, routing, antennas, IR drop, LVS, the kit's main DRC deck, revision B by ECO with its frozen-cell comparison, and the hand-off views of both revisions.
-
-Not run: the density rules and the kit's extra DRC rule sets (`signoff` leaves the extra sets out of a release over 10,000 cells); the block holds no metal fill, so density is the chip's.
+- 660 spare cells (1.9% of the 34,226 placed cells) stand in 44 clusters of 15 on a 230 x 160 um grid over the standard-cell rows, each with its four tie cells (`flow/spares.tcl`, the specification's "Spare cells"). No row is more than 225 um from a cluster. The floorplan check in CI holds the placed design to the plan.
+- The RTL, model and testbench change are patches in `eco/m1/` that make applies to a copy in `build/eco/m1`, whose vectors are regenerated from the patched model. The frozen design's files build the base and revision B as before.
+- `flow/m1/eco.tcl` cuts the D nets of five registers and drives them from 27 spares on either revision, found by query, with no cell added, removed, resized or moved. It reroutes only the touched nets. The router also moves neighbours to clear its own violations, so Metal1 to Metal5 and Via1 to Via4 change and TopVia1 and TopMetal1 are held (`runs/34_first_spare_grid.rst`).
+- Run 36, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5c96a23 beside the working checkout, gave SIGNOFF PASS at `goulburn_fmt`, `goulburn_fmt_revb`, `goulburn_fmt_m1` and `goulburn_fmt_revb_m1`, with the lock checked in the same run and the own checks passing on each layout (`runs/36_signoff.rst`). `runs/signoff.csv` is the file that it wrote. It ended with exit 1, because the generator of `check-frozen-bad`'s bad input chose a spare flop, which odb would not resize (dont_touch). The generator now takes the design's own flops, and `make check-frozen-bad` on run 36's databases then failed the check on the moved and the resized flop as it must. A repeat of the whole run at that commit has not been made, so release 1.3 is not yet closed. Run 35, the development build, decided the spares' supply fix and the final patch (`runs/35_release_1_3.rst`).
+- Release 1.2 is commit ab70077 (signed off by run 33 at 9896886) and release 1.1 is commit 100567a. Each builds from its own checkout with `make signoff`.
 
 ## Targets and results
 
-The base, from run 33 (`make signoff` from a clean checkout of 9896886) unless a row names another run. Sign-off: SIGNOFF PASS.
+The base, from run 36 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5c96a23 beside the working checkout) unless a row names another run. Sign-off: SIGNOFF PASS (29 checks, the lock among them).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| frame rate in the sustained workload | 1 frame per 1,600 cycles | 1,600 cycles (`bench_frame_cycles`) | run 33, 9896886 |
-| `fs_tready` in the sustained workload | 60% of cycles | 60% (`bench_ready_pct`) | run 33, 9896886 |
-| power in the sustained workload at typical | at most 60 mW | 38.22 mW (clock network 12.54, sequential 18.73, combinational 4.82, macros 2.12) | run 33, 9896886 |
-| testbench runs | all pass | 12 of 12 in `signoff`'s bench, 6 random-start runs and the 12-channel run beside it | run 33; `make test` at 10529e3 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | run 33, 9896886 |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | run 33, 9896886 |
-| cells | at most 56,000 | 24,454 at synthesis (22,896 logic cells), 33,314 standard cells placed | run 33, 9896886 |
-| die area | at most 2,616,000 um2 | 2,615,312 um2 (frozen outline, 3,566.40 x 733.32 um) | run 33, 9896886 |
-| utilization at floorplan against the frozen core | at most 55% | 51.0% | check-floorplan in `make test` at 10529e3 |
-| setup slack, every mode and corner | 0 ns or better | +0.247 ns (func slow), +2.790 ns (typical), +3.543 ns (fast); shift at least +19.1 ns | run 33, 9896886 |
-| hold slack, every mode and corner | 0 ns or better | +0.008 ns (fast) in func and shift; +0.067 ns typical, +0.153 ns slow | run 33, 9896886 |
-| clock insertion delay, `clk` | at most 2.7 ns | 2.342 ns slow, 1.484 ns typical, 0.921 ns fast | `make checks` in run 33 |
-| clock skew, `clk` | at most 0.6 ns | 0.499 ns slow, 0.313 ns typical, 0.177 ns fast | `make checks` in run 33 |
-| slew | Liberty's and the macros' limits | no pin over | run 33, 9896886 |
-| capacitance | Liberty's and the macros' limits | no pin over | run 33, 9896886 |
-| static IR drop | 3% per rail | 0.119% on VDD, 0.095% on VSS | run 33, 9896886 |
-| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | run 33, 9896886 |
-| DRC | clean | the kit's main deck: no marker; the extra rule sets and the density rules not run | run 33, 9896886 |
-| TopMetal2 | no shape | 0 shapes | `make checks` in run 33 |
-| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass (10 chains) | `make checks` in run 33 |
-| inner channel usage at global route | no overflow | 0 overflows; 13.5%, 35.6%, 8.4%, 57.7% of the tracks on Metal2 to Metal5 | `scripts/channel_usage.py` on run 32 |
+| frame rate in the sustained workload | 1 frame per 1,600 cycles | 1,600 cycles (`bench_frame_cycles`) | run 36 |
+| `fs_tready` in the sustained workload | 60% of cycles | 60% (`bench_ready_pct`) | run 36 |
+| power in the sustained workload at typical | at most 60 mW | 38.55 mW (clock network 12.87, sequential 18.72, combinational 4.82, macros 2.12) | run 36 |
+| testbench runs | all pass | 12 of 12 in `signoff`'s bench, 6 random-start runs and the 12-channel run beside it | run 36; `make test` at ac6c4dd |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | run 36 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | run 36 |
+| cells | at most 56,000 | 24,454 at synthesis (22,896 logic cells), 34,226 standard cells placed, 836 of them spare and tie cells | run 36 |
+| spare cells | about 2% in clusters on a grid | 660 in 44 clusters of 15 (1.9%), 176 tie cells, every row within 225 um of a cluster | `check-floorplan`, run 35 |
+| die area | at most 2,616,000 um2 | 2,615,312 um2 (frozen outline, 3,566.40 x 733.32 um) | run 36 |
+| utilization at floorplan against the frozen core | at most 55% | 51.0% | `check-floorplan` |
+| setup slack, every mode and corner | 0 ns or better | +0.345 ns (func slow), +3.229 ns (typical), +3.717 ns (fast); shift at least +19.1 ns | run 36 |
+| hold slack, every mode and corner | 0 ns or better | +0.034 ns (fast) in func and shift; +0.095 ns typical, +0.175 ns slow | run 36 |
+| clock insertion delay, `clk` | at most 2.7 ns | 2.425 ns slow, 1.516 ns typical, 0.955 ns fast | `make checks` in run 36 |
+| clock skew, `clk` | at most 0.6 ns | 0.593 ns slow, 0.357 ns typical, 0.216 ns fast | `make checks` in run 36 |
+| slew and capacitance | Liberty's and the macros' limits | no pin over | run 36 |
+| static IR drop | 3% per rail | 0.097% on VDD (1.16 mV), 0.087% on VSS (1.05 mV) | run 36 |
+| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | run 36 |
+| DRC | clean | the kit's main deck: no marker; the extra rule sets and the density rules not run | run 36 |
+| TopMetal2 | no shape | 0 shapes | `make checks` in run 36 |
+| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass (10 chains) | `make checks` in run 36 |
 
-Revision B, from run 33's base database (`make revb`, `make revb-signoff SIGNOFF_ARGS=--record` and its own checks in the same `make signoff`). Sign-off: SIGNOFF PASS.
+Revision B, from run 36's base database (`make revb`, then `signoff run signoff/goulburn_fmt_revb.toml` and its own checks in the same `make signoff`). Sign-off: SIGNOFF PASS (30 checks).
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| frame stream pins | eastern 600 um of the south edge | 67 pins on the south edge, in the order of their registers | run 33, `check-routed-revb` |
-| frame stream budgets in func | 4.4 ns in and out | judged at 4.4 ns; worst `fs_tready` path +0.192 ns slow, +1.545 ns typical, +2.316 ns fast; the ECO's view +0.166 ns at slow | run 33 |
-| cells added, resized or moved | at most 4% of the base's (1,332 of 33,314) | 0 (`signoff` and `make check-frozen`); no antenna diode was needed | run 33 |
-| flops, clock gates, clock buffers | unchanged | unchanged (`make check-frozen`) | run 33 |
-| power in the sustained workload at typical | at most 60 mW | 38.30 mW | run 33 |
-| setup slack, every mode and corner | 0 ns or better | +0.192 ns (func slow), +1.545 ns (typical), +2.316 ns (fast); shift at least +19.1 ns | run 33 |
-| hold slack, every mode and corner | 0 ns or better | +0.008 ns (fast) | run 33 |
-| slew and capacitance | Liberty's and the macros' limits | no pin over | run 33 |
-| other checks | pass | 29 of `signoff`'s checks pass, among them equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks` passes | run 33 |
+| frame stream pins | eastern 600 um of the south edge | 67 pins on the south edge, in the order of their registers | run 36, `check-routed-revb` |
+| frame stream budgets in func | 4.4 ns in and out | judged at 4.4 ns; worst `fs_tready` path +1.997 ns typical, +2.618 ns fast, worst output +2.178 ns slow; the ECO's view +0.788 ns setup and +0.074 ns hold | run 36 |
+| cells added, resized or moved | at most 4% of the base's (1,369 of 34,226) | 0 (`signoff` and `make check-frozen`); no antenna diode was needed | run 36 |
+| flops, clock gates, clock buffers | unchanged | unchanged (`make check-frozen`) | run 36 |
+| power in the sustained workload at typical | at most 60 mW | 38.62 mW | run 36 |
+| setup slack, every mode and corner | 0 ns or better | +0.345 ns (func slow, the base's read path), +1.997 ns (typical), +2.618 ns (fast); shift at least +19.1 ns | run 36 |
+| hold slack, every mode and corner | 0 ns or better | +0.034 ns (fast) | run 36 |
+| slew and capacitance | Liberty's and the macros' limits | no pin over | run 36 |
+| other checks | pass | 30 of `signoff`'s checks pass, among them the lock, equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks` passes | run 36 |
+
+The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run` and own checks in the same `make signoff`). Sign-off: SIGNOFF PASS at `goulburn_fmt_m1` (30 checks), SIGNOFF PASS at `goulburn_fmt_revb_m1` (30 checks).
+
+| Target | Limit | `goulburn_fmt_m1` (on the base) | `goulburn_fmt_revb_m1` (on revision B) |
+|---|---|---|---|
+| header change | word 5 bit 31 invalid flag, format version 2 | `equiv` against the patched RTL's synthesis (100 of 100 outputs) and `rtl` against the patched RTL pass | `equiv` against the patched RTL's synthesis (100 of 100 outputs) and `rtl` against the patched RTL pass |
+| bench on the patched RTL | all pass; one frame per 1,600 cycles at 60% ready | 12 of 12, 1,600 cycles, 60% | 12 of 12, 1,600 cycles, 60% |
+| mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 28 of 30 and 19 of 20; 100% lines, 99.6% branches | 28 of 30 and 19 of 20; 100% lines, 99.6% branches |
+| spares used | from the base's 660 | 27 (26 gates and one tap buffer) | 27 (26 gates and one tap buffer) |
+| cells added, removed, resized or moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| layers changed (shapes) | TopVia1 and TopMetal1 held | Metal1 and Via1 69, Metal2 91, Via2 and Metal3 72, Via3 and Metal4 30, Via4 and Metal5 8; TopVia1 and TopMetal1 0 (115 nets rerouted, 73 of them touched by the patch) | Metal1 and Via1 66, Metal2 81, Via2 and Metal3 67, Via3 and Metal4 27, Via4 and Metal5 8; TopVia1 and TopMetal1 0 (105 nets rerouted) |
+| setup slack, every mode and corner | 0 ns or better | +0.345 ns (func slow, the base's read path), +3.228 ns (typical), +3.717 ns (fast) | +0.345 ns (func slow), +1.998 ns (typical), +2.618 ns (fast) |
+| slack into the patched registers at slow | 0 ns or better | +0.884 ns at `header_beat[63]` (+0.945 ns before), +1.505 and +2.077 ns at bits 25 and 24, over +8.5 ns at `rdata_hold` | the patch of the base, on revision B's layout |
+| hold slack, every mode and corner | 0 ns or better | +0.034 ns (fast) | +0.034 ns (fast) |
+| power in the sustained workload at typical | at most 60 mW | 38.55 mW | 38.63 mW |
+| routing, antennas, LVS, DRC, IR drop | clean, 3% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% |
+| own checks | pass | `make m1-checks` and `check-routed-m1` pass, and every bad input fails | `make revb-m1-checks` and `check-routed-revb-m1` pass, and every bad input fails |
 
 ## RTL
 
@@ -67,12 +82,13 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Use
 
-- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then `signoff run --early` on the placed database, the floorplan and scan check on it (and on its bad settings, where it must fail), the 12-channel run and the random-start reset runs, each with its bad input. `.ci/run` calls it. On this machine `.ci/run` took 11.8 minutes from a clean checkout with an empty HOME at commit 10529e3, beside a flow run.
-- `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model.
-- `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
-- `make signoff` rebuilds the base from a clean `build/flow` to GDS, runs `signoff run signoff/goulburn_fmt.toml` in full and the project's own checks, then builds revision B (`make revb`), runs `signoff run signoff/goulburn_fmt_revb.toml` and the checks on its layout, and compares the two databases (`make check-frozen`). In run 33 the base's part took 83 minutes to GDS and 24 minutes of sign-off, and revision B's 18 minutes of ECO and 20 minutes of sign-off, at 8 threads, 162 minutes in all with the own checks. It runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
-- `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2) and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan check on the placed and routed databases, `make revb-checks` and `make check-routed-revb` the same on revision B, and `make check-frozen` compares every flop, clock gate and clock buffer of revision B with the base; each has a `-bad` target.
-- `make views` builds the hand-off views of both revisions into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
+- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then builds the metal revision's patched copy (`make eco-m1`), synthesizes it beside its bench (`signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`), runs `signoff run --early` on every level (the base and revision B on the placed database, the metal revisions on the patched synthesis), the floorplan, spare and scan check on the placed database (and on its bad settings and a bad spare placement, where it must fail), the 12-channel runs and the random-start reset runs of both RTLs, each with its bad input. `.ci/run` calls it. On this machine `.ci/run` took 15.7 minutes from a clean checkout of commit ac6c4dd with an empty HOME, at the lowest CPU priority beside the release run.
+- `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model. `make eco-m1` does the same for the patched copy in `build/eco/m1`, and `make eco-m1-bad` shows its vectors failing the unpatched RTL.
+- `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`, and `make spare-image` draws the spare clusters on the placed database. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
+- `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`.
+- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). It runs outside CI. In run 36 it took 181 minutes at 8 threads: 83 to the base's GDS, then about 35 for the base's sign-off beside revision B and its metal revision, and about 65 for the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
+- `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2) and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan and spare check on the placed and routed databases, `make revb-checks`, `make m1-checks`, `make revb-m1-checks` and the matching `check-routed-*` targets the same on the other levels, and `make check-frozen` compares every flop, clock gate and clock buffer of revision B with the base; the checks have `-bad` targets.
+- `make views` builds the hand-off views of the four levels into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
 
 ## Documents
 
@@ -90,6 +106,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 - Resets shorter than their specified minimum also pass the random-start runs, so those runs do not show that the minimum lengths are needed (`doc/verification.rst`).
 - The views' timing model logs of release 1.1 reported 490 drivers without parasitics, 488 of them clock-tree dummy loads. Release 1.2's tree has no dummy loads.
 - The ECO's `repair_design` left two nets that were over their load limit in the stage's own extracted view (run 26); such drivers are now buffered by a load split before it (`flow/eco.tcl`, run 27). A slew miss of that kind has no such step; none was left in run 33, whose worst slew is 2.413 ns against 2.507 ns.
-- The worst hold path of run 33 is met by 8 ps at fast (`scan_in[2]` into a gated descriptor flop).
+- The clock skew of `clk` at slow is 0.593 ns in run 36 against the 0.6 ns limit (0.499 ns in run 33), measured by the project's own check; the tree was not rebalanced after the spares came in.
+- The metal revisions change Metal1 to Metal5: the incremental route moves nets that the patch did not touch, the clock trunk `clk_tap_2_clk` among them, to clear its own violations. Holding Metal4 and Metal5 needs the changed nets routed with every other net fixed, which has not been tried.
 - The flow's power estimate before routing (`make power-report`) matches pins by name to an earlier sign-off's activity, so the gates that run 29 did not have kept the tool's default activity; only sign-off's figure is measured.
 - Dynamic supply drop is not analysed. The decap cells (0.50 nF) are sized from the clock network's switched capacitance, not from a drop target.

@@ -5,19 +5,28 @@ read_db $::env(IMAGE_ODB)
 
 proc draw_spares {} {
     set used {}
+    set free {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_tielo"} {
             continue
         }
+        set drives 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend used [$inst getName]
+                set drives 1
             }
         }
+        if {$drives} {
+            lappend used [$inst getName]
+        } else {
+            lappend free [$inst getName]
+        }
     }
-    select -type Inst -name spare_* -highlight 0
+    foreach name $free {
+        select -type Inst -name $name -highlight 0
+    }
     foreach name $used {
-        select -type Inst -name $name -highlight 1
+        select -type Inst -name $name -highlight 3
     }
 
     gui::fit

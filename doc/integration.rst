@@ -5,9 +5,9 @@ Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 
 
 These notes describe release 1.3. It adds 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and makes metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
 
-All four levels are signed off by run 36, ``make signoff`` from a clean checkout of commit 5c96a23 beside the working checkout, which ended SIGNOFF PASS at ``goulburn_fmt``, ``goulburn_fmt_revb``, ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``. On those databases every level has setup +0.345 ns and hold +0.034 ns at worst (the base's read path and its scan input path), and no pin is over its slew or load limit. Release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
+Release 1.3 is commit a322fe8. All four levels are signed off by run 37, ``make signoff`` from a clean checkout of a322fe8 beside the working checkout, which ended with exit 0 and SIGNOFF PASS at ``goulburn_fmt``, ``goulburn_fmt_revb``, ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``. Its figures equal those of run 36 (commit 5c96a23), whose final DEFs of the base and revision B equal run 37's byte for byte. On those databases every level has setup +0.345 ns and hold +0.034 ns at worst (the base's read path and its scan input path), and no pin is over its slew or load limit. Release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
 
-Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 36's databases of the base and revision B. The metal revisions' views were built and checked on run 35's databases.
+Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 36's databases of the base and revision B. ``make views check-views`` built and checked the views of all four levels on run 37's databases, and their clock arrivals (1.865, 1.208 and 0.833 ns at slow, typical and fast) equal run 36's.
 
 Views
 -----

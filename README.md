@@ -11,12 +11,13 @@ Release 1.3 puts spare cells into the base and makes the first late change as a 
 - 660 spare cells (1.9% of the 34,226 placed cells) stand in 44 clusters of 15 on a 230 x 160 um grid over the standard-cell rows, each with its four tie cells (`flow/spares.tcl`, the specification's "Spare cells"). No row is more than 225 um from a cluster. The floorplan check in CI holds the placed design to the plan.
 - The RTL, model and testbench change are patches in `eco/m1/` that make applies to a copy in `build/eco/m1`, whose vectors are regenerated from the patched model. The frozen design's files build the base and revision B as before.
 - `flow/m1/eco.tcl` cuts the D nets of five registers and drives them from 27 spares on either revision, found by query, with no cell added, removed, resized or moved. It reroutes only the touched nets. The router also moves neighbours to clear its own violations, so Metal1 to Metal5 and Via1 to Via4 change and TopVia1 and TopMetal1 are held (`runs/34_first_spare_grid.rst`).
-- Run 36, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5c96a23 beside the working checkout, gave SIGNOFF PASS at `goulburn_fmt`, `goulburn_fmt_revb`, `goulburn_fmt_m1` and `goulburn_fmt_revb_m1`, with the lock checked in the same run and the own checks passing on each layout (`runs/36_signoff.rst`). `runs/signoff.csv` is the file that it wrote. It ended with exit 1, because the generator of `check-frozen-bad`'s bad input chose a spare flop, which odb would not resize (dont_touch). The generator now takes the design's own flops, and `make check-frozen-bad` on run 36's databases then failed the check on the moved and the resized flop as it must. A repeat of the whole run at that commit has not been made, so release 1.3 is not yet closed. Run 35, the development build, decided the spares' supply fix and the final patch (`runs/35_release_1_3.rst`).
+- Release 1.3 is commit a322fe8, signed off by run 37: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a322fe8 beside the working checkout ended with exit 0 after 180 minutes, with SIGNOFF PASS at `goulburn_fmt`, `goulburn_fmt_revb`, `goulburn_fmt_m1` and `goulburn_fmt_revb_m1`, the lock checked in the same run, and the own checks passing on each layout and failing on their bad inputs (`runs/37_signoff.rst`). `runs/signoff.csv` is the file that it wrote; it equals run 36's, and the two runs' final DEFs of the base and revision B are equal byte for byte, so the figures below, taken from run 36, are run 37's too. Run 36 (5c96a23) ended with exit 1 only because `check-frozen-bad`'s generator chose a dont_touch spare flop (`runs/36_signoff.rst`); run 35, the development build, decided the spares' supply fix and the final patch (`runs/35_release_1_3.rst`).
+- `make views check-views` built and checked the hand-off views of all four levels on run 37's databases.
 - Release 1.2 is commit ab70077 (signed off by run 33 at 9896886) and release 1.1 is commit 100567a. Each builds from its own checkout with `make signoff`.
 
 ## Targets and results
 
-The base, from run 36 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5c96a23 beside the working checkout) unless a row names another run. Sign-off: SIGNOFF PASS (29 checks, the lock among them).
+The base, from run 36 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5c96a23 beside the working checkout) unless a row names another run. Run 37, the release run at a322fe8, wrote the same `runs/signoff.csv` from a database whose DEF equals run 36's. Sign-off: SIGNOFF PASS (29 checks, the lock among them) in both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +42,7 @@ The base, from run 36 (`make signoff SIGNOFF_ARGS=--record` from a clean checkou
 | TopMetal2 | no shape | 0 shapes | `make checks` in run 36 |
 | four-state outputs, scan shift | no unknown, every chain shifts | pass, pass (10 chains) | `make checks` in run 36 |
 
-Revision B, from run 36's base database (`make revb`, then `signoff run signoff/goulburn_fmt_revb.toml` and its own checks in the same `make signoff`). Sign-off: SIGNOFF PASS (30 checks).
+Revision B, from run 36's base database (`make revb`, then `signoff run signoff/goulburn_fmt_revb.toml` and its own checks in the same `make signoff`). Sign-off: SIGNOFF PASS (30 checks) in runs 36 and 37.
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
@@ -55,7 +56,7 @@ Revision B, from run 36's base database (`make revb`, then `signoff run signoff/
 | slew and capacitance | Liberty's and the macros' limits | no pin over | run 36 |
 | other checks | pass | 30 of `signoff`'s checks pass, among them the lock, equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks` passes | run 36 |
 
-The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run` and own checks in the same `make signoff`). Sign-off: SIGNOFF PASS at `goulburn_fmt_m1` (30 checks), SIGNOFF PASS at `goulburn_fmt_revb_m1` (30 checks).
+The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run` and own checks in the same `make signoff`). Sign-off: SIGNOFF PASS at `goulburn_fmt_m1` (30 checks), SIGNOFF PASS at `goulburn_fmt_revb_m1` (30 checks), in runs 36 and 37.
 
 | Target | Limit | `goulburn_fmt_m1` (on the base) | `goulburn_fmt_revb_m1` (on revision B) |
 |---|---|---|---|
@@ -86,7 +87,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model. `make eco-m1` does the same for the patched copy in `build/eco/m1`, and `make eco-m1-bad` shows its vectors failing the unpatched RTL.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`, and `make spare-image` draws the spare clusters on the placed database. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
 - `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`.
-- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). It runs outside CI. In run 36 it took 181 minutes at 8 threads: 83 to the base's GDS, then about 35 for the base's sign-off beside revision B and its metal revision, and about 65 for the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
+- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). It runs outside CI. In run 37 it took 180 minutes at 8 threads: 81 to the base's GDS, 118 to the end of the base's sign-off and of the builds of revision B and the base's metal revision beside it, and 180 to the end of the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
 - `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2) and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan and spare check on the placed and routed databases, `make revb-checks`, `make m1-checks`, `make revb-m1-checks` and the matching `check-routed-*` targets the same on the other levels, and `make check-frozen` compares every flop, clock gate and clock buffer of revision B with the base; the checks have `-bad` targets.
 - `make views` builds the hand-off views of the four levels into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
 

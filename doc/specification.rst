@@ -655,7 +655,7 @@ Routing
 
 Only the nets whose pins change lose their wires: the cut D nets, the new nets between spares, each source net that gains a spare input and each tie net that loses one. The router's incremental mode then routes them on Metal2 to Metal5 as the base's own nets. A net that breaks an antenna rule afterwards is routed again with jumpers (``repair_antennas -jumper_only``), up to three rounds, since no diode may be added. On run 35 no round was needed.
 
-The incremental route holds TopVia1 and TopMetal1, which carry only the grid. It does not hold Metal4 and Metal5, because the detailed router moves nets near the new wires to clear its own violations, the clock trunk among them (``runs/34_first_spare_grid.rst``, ``runs/35_release_1_3.rst``). Holding them needs the changed nets routed on Metal1 to Metal3 with every other net fixed as special wiring, which the sign-off tool's closing notes describe for a DEF, and the wiring spliced back. That has not been tried, so the metal revisions' ``[frozen] layers`` lists TopVia1 and TopMetal1.
+The incremental route holds TopVia1 and TopMetal1, which carry only the grid. It does not hold Metal4 and Metal5, because the detailed router moves nets near the new wires to clear its own violations, the clock trunk among them (``runs/34_first_spare_grid.rst``, ``runs/35_release_1_3.rst``). A held route, which routes the changed nets on Metal1 to Metal3 in a scratch session with every other net held as special wiring and splices their wiring back (``M1_ROUTE=held``), was tried after the release run and did not close: a clock net on the upper metals blocks a spare's tie, and seven touched nets lose their own Metal4 and Metal5 shapes when they are rerouted whole (``runs/38_held_route.rst``). The metal revisions are therefore made with the incremental route, and their ``[frozen] layers`` lists TopVia1 and TopMetal1.
 
 Timing
 ~~~~~~

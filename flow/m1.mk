@@ -3,7 +3,7 @@
 # on that of revision B, each in a flow variant of the same work area: m1
 # and revb_m1. The patched RTL's synthesis lies in variant m1 too
 # (eco/m1.mk), so only the ECO's own stages are cleared.
-M1_SCRIPTS = flow/m1/eco.tcl flow/fastroute.tcl flow/global_route_layers.tcl flow/final_report.tcl flow/layer_rc.tcl \
+M1_SCRIPTS = flow/m1/eco.tcl flow/m1/held_route.tcl flow/m1/splice.tcl flow/fastroute.tcl flow/global_route_layers.tcl flow/final_report.tcl flow/layer_rc.tcl \
     flow/spef_scale.tcl \
     constraints/goulburn_fmt_func.sdc constraints/goulburn_fmt_revb_func.sdc constraints/goulburn_fmt_clocks.sdc \
     constraints/goulburn_fmt_crossings.sdc
@@ -11,9 +11,19 @@ M1_SDC_base = $(CURDIR)/constraints/goulburn_fmt_func.sdc
 M1_SDC_revb = $(REVB_SDC)
 M1_VARIANT_base = m1
 M1_VARIANT_revb = revb_m1
+# The routing method (flow/m1/eco.tcl): incremental, the signed-off one,
+# lets the router move neighbours on any layer; held, a trial that is not
+# signed off (run 38), keeps every net but the touched ones and the
+# neighbours that it frees. A round of the held route is a scratch session
+# of M1_HELD_ITERATIONS router iterations.
+M1_ROUTE ?= incremental
+M1_HELD_ROUNDS ?= 6
+M1_HELD_ITERATIONS ?= 8
+M1_ENV = M1_DIR=$(CURDIR)/flow/m1 M1_ROUTE=$(M1_ROUTE) M1_HELD_ROUNDS=$(M1_HELD_ROUNDS) \
+    M1_HELD_ITERATIONS=$(M1_HELD_ITERATIONS)
 
 .PHONY: m1 revb-m1 m1-signoff revb-m1-signoff m1-checks revb-m1-checks check-routed-m1 check-routed-revb-m1 \
-	signoff-m1 signoff-revb-m1
+	signoff-m1 signoff-revb-m1 check-splice check-splice-bad
 
 # m1_level START: the ECO on the final database of variant START
 define m1_level
@@ -31,7 +41,7 @@ $$($(1)_M1_GDS): $(FLOW_WORK)/results/ihp-sg13g2/goulburn_fmt/$(1)/6_final.odb $
 	    cp $(FLOW_WORK)/results/ihp-sg13g2/goulburn_fmt/$(1)/6_final_$$$${corner}.spef \
 	        $$($(1)_M1_RESULTS)/5_0_start_$$$${corner}.spef || exit 1; \
 	done
-	M1_SDC_FILE=$(M1_SDC_$(1)) $(ORFS) FLOW_VARIANT=$(M1_VARIANT_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/m1/eco.tcl \
+	M1_SDC_FILE=$(M1_SDC_$(1)) $(M1_ENV) $(ORFS) FLOW_VARIANT=$(M1_VARIANT_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/m1/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_m1_eco
 	$(ORFS) FLOW_VARIANT=$(M1_VARIANT_$(1)) do-6_report do-gds
 	cp $$($(1)_M1_RESULTS)/6_1_fill.sdc $$($(1)_M1_RESULTS)/6_final.sdc
@@ -70,6 +80,24 @@ check-routed-m1:
 check-routed-revb-m1:
 	SPARE_ECO=1 PLACED_ODB=$(revb_M1_RESULTS)/6_final.odb ROUTED_ODB=$(revb_M1_RESULTS)/6_final.odb \
 	    $(CHECK_ROUTED_REVB)
+
+# The held route's splice (flow/m1/splice.tcl) replays every net of the
+# base's routed database from its own DEF and must give the same DEF; the
+# bad case moves one point of that DEF and must fail. They stand outside
+# make signoff, like the held route that they serve.
+SPLICE_CHECK = openroad -no_init -no_splash -threads 1 -exit scripts/check_splice.tcl
+check-splice:
+	SPLICE_ODB=$(FLOW_RESULTS)/6_final.odb SPLICE_DIR=$(CHECKS_DIR)/splice $(SPLICE_CHECK)
+
+check-splice-bad:
+	rm -rf $(CHECKS_DIR)/splice_bad
+	SPLICE_ODB=$(FLOW_RESULTS)/6_final.odb SPLICE_DIR=$(CHECKS_DIR)/splice_bad/good $(SPLICE_CHECK)
+	python3 tests/cases/splice/make_splice_case.py $(CHECKS_DIR)/splice_bad/good/before.def \
+	    $(CHECKS_DIR)/splice_bad/bad.def
+	if SPLICE_ODB=$(FLOW_RESULTS)/6_final.odb SPLICE_DIR=$(CHECKS_DIR)/splice_bad/replay \
+	    SPLICE_DEF=$(CHECKS_DIR)/splice_bad/bad.def $(SPLICE_CHECK); then \
+	    echo "check-splice-bad: the splice check passed a changed DEF"; exit 1; \
+	else echo "check-splice-bad: the splice check failed the changed DEF, as it must"; fi
 
 signoff-m1:
 	status=0; \

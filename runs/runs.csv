@@ -36,3 +36,4 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,routed (working checkout; sign-off run on the base and metal revision 1; revision B and its metal revision built),0.345,0,0.033,0,0,762208 (55%),centred spare grid (reach 225 um); base sign-off failed grid and ir on 1584 open spare supply pins (fixed by joining them by name) and record; revision B changed 0 cells; metal revision 27 spares 73 nets 0 router and 0 antenna violations; its sign-off passed 28 checks (frozen equiv rtl slack lvs drc) and failed grid ir record
 36,routed (make signoff of all four levels from a clean checkout beside the working checkout),0.345,0,0.034,0,0,762208 (55%),clean clone of 5c96a23; SIGNOFF PASS at goulburn_fmt (29 checks) goulburn_fmt_revb goulburn_fmt_m1 and goulburn_fmt_revb_m1 (30 each); metal revisions 27 spares 0 cells changed Metal1 to Metal5 changed TopVia1 and TopMetal1 held; exit 1 after 181 minutes because check-frozen-bad's generator picked a dont_touch spare flop (fixed and re-run on its databases)
 37,routed (make signoff of all four levels from a clean checkout of a322fe8 beside the working checkout),0.345,0,0.034,0,0,762208 (55%),release run of 1.3; exit 0 after 180 minutes; SIGNOFF PASS at goulburn_fmt (29 checks) goulburn_fmt_revb goulburn_fmt_m1 and goulburn_fmt_revb_m1 (30 each); runs/signoff.csv and the final DEFs of the base and revision B equal to run 36; views of all four levels built and checked
+38,metal revision 1 by a held route (trial on run 36 databases; not signed off),,,,,,,scratch session with every other net special; neighbours on Metal1 to Metal3 freed by rounds; without RECT patches the scratch route converged in 3 rounds but sign-off found 7 Metal2 spacing faults and a short and 12 upper-metal shapes of touched nets gone; with them round 3 left 2 violations (clock net clk_gated_782_clk against a spare tie); keeping touched wiring gave 41 violations; incremental path reproduced run 37 byte for byte

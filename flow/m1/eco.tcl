@@ -233,10 +233,25 @@ proc tap_net {signal x y} {
     return $net
 }
 
+# ROUTING METHOD
+# M1_ROUTE incremental (the default, and the signed-off method) reroutes the
+# touched nets with the router's incremental mode, which may move untouched
+# neighbours on any layer. held routes them on Metal1 to Metal3 with every
+# other net held, and is a trial: in run 38 its last round left a clock net
+# against a spare's tie, and it reroutes seven touched nets whose own wiring
+# uses Metal4 and Metal5.
+set ::route_method [expr {[env_var_exists_and_non_empty M1_ROUTE] ? $::env(M1_ROUTE) : "incremental"}]
+if {$::route_method ni {held incremental}} {
+    error "m1 eco.tcl: M1_ROUTE is $::route_method, expected held or incremental"
+}
+puts "m1 eco.tcl: routing method $::route_method"
+
 # CUTS
 # Each cut register's D leaves its old net, which keeps its driver and now
 # feeds the patch. The router's incremental mode starts before any edit.
-global_route -start_incremental
+if {$::route_method eq "incremental"} {
+    global_route -start_incremental
+}
 set ::touched [dict create]
 set ::tap_buffers 0
 dict for {signal name} $cuts {
@@ -313,50 +328,117 @@ foreach corner $::env(CORNERS) {
 report_cuts estimated
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# REROUTE
-# Every net whose pins changed loses its wires, so that the router takes it
-# again. No cell changes, so fill and placement stay as they are.
-dict for {name net} $::touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-
-# ANTENNAS
-# No diode may be added, so a net that breaks an antenna rule is routed
-# again with jumpers to a higher layer near its gates, up to three rounds.
-proc antenna_nets {report} {
-    set nets {}
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^Net: (\S+)} $line -> name]} {
-            lappend nets $name
+if {$::route_method eq "held"} {
+    # REROUTE, UPPER METALS HELD
+    # Every touched net loses its wires. A scratch session routes them on
+    # Metal1 to Metal3 with every other net held as special wiring
+    # (held_route.tcl). A held neighbour that a new wire runs into is freed and
+    # routed again in the next round when its own wiring lies on Metal1 to
+    # Metal3 alone. The routed nets' wiring is then read back from the scratch
+    # DEF into this database (splice.tcl).
+    dict for {name net} $::touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
-    close $file
-    return $nets
-}
-set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas.log
-for {set round 1} {[check_antennas -report_file $antenna_report] > 0 && $round <= 3} {incr round} {
-    set nets [antenna_nets $antenna_report]
-    puts "m1 eco.tcl: antenna round $round on [llength $nets] nets: $nets"
-    global_route -start_incremental
-    foreach name $nets {
+    set held_dir $::env(RESULTS_DIR)/5_4_held
+    file delete -force $held_dir
+    file mkdir $held_dir
+    write_def $held_dir/patched.def
+    set route_nets [dict keys $::touched]
+    set ::env(HELD_DIR) $held_dir
+    for {set round 1} {1} {incr round} {
+        set fh [open $held_dir/route_nets.txt w]
+        puts $fh [join $route_nets "\n"]
+        close $fh
+        puts "m1 eco.tcl: held route, round $round, [llength $route_nets] nets"
+        exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(M1_DIR)/held_route.tcl \
+            >@ stdout 2>@ stderr
+        set fh [open $held_dir/freed.txt]
+        set freed [regexp -all -inline {\S+} [read $fh]]
+        close $fh
+        file copy -force $held_dir/drc.rpt $held_dir/drc_$round.rpt
+        set fh [open $held_dir/drc.rpt]
+        set violations [regexp -all {violation type:} [read $fh]]
+        close $fh
+        puts "m1 eco.tcl: held route, round $round, $violations violations, [llength $freed] neighbours to free"
+        if {$violations == 0} {
+            break
+        }
+        if {[llength $freed] == 0 || $round == $::env(M1_HELD_ROUNDS)} {
+            error "m1 eco.tcl: the held route left $violations violations after round $round\
+                ($held_dir/drc_$round.rpt); M1_ROUTE=incremental routes on every layer"
+        }
+        lappend route_nets {*}$freed
+    }
+
+    source $::env(M1_DIR)/splice.tcl
+    set routes [def_routes $held_dir/routed.def]
+    set spliced 0
+    foreach name $route_nets {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set text [dict get $routes $name]
+        if {[string first "+ ROUTED" $text] < 0} {
+            puts "m1 eco.tcl: $name has no wiring after the held route"
+            continue
+        }
+        replay $block $net $text
+        incr spliced
+    }
+    puts "m1 eco.tcl: $spliced nets spliced from the held route, [expr {[llength $route_nets] - [dict size $::touched]}] of them freed neighbours"
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+    puts "m1 eco.tcl: $violations antenna violations after the held route"
+} else {
+    # REROUTE
+    # Every net whose pins changed loses its wires, so that the router takes it
+    # again. No cell changes, so fill and placement stay as they are.
+    dict for {name net} $::touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental
-    repair_antennas -jumper_only -ratio_margin 20 -iterations 1
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} {
+        lappend route_args -or_seed $::env(OR_SEED)
+    }
     detailed_route {*}$route_args
+
+    # ANTENNAS
+    # No diode may be added, so a net that breaks an antenna rule is routed
+    # again with jumpers to a higher layer near its gates, up to three rounds.
+    proc antenna_nets {report} {
+        set nets {}
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^Net: (\S+)} $line -> name]} {
+                lappend nets $name
+            }
+        }
+        close $file
+        return $nets
+    }
+    set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    for {set round 1} {[check_antennas -report_file $antenna_report] > 0 && $round <= 3} {incr round} {
+        set nets [antenna_nets $antenna_report]
+        puts "m1 eco.tcl: antenna round $round on [llength $nets] nets: $nets"
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        repair_antennas -jumper_only -ratio_margin 20 -iterations 1
+        detailed_route {*}$route_args
+    }
 }
 global_connect
 

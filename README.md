@@ -10,7 +10,7 @@ Release 1.3 puts spare cells into the base and makes the first late change as a 
 
 - 660 spare cells (1.9% of the 34,226 placed cells) stand in 44 clusters of 15 on a 230 x 160 um grid over the standard-cell rows, each with its four tie cells (`flow/spares.tcl`, the specification's "Spare cells"). No row is more than 225 um from a cluster. The floorplan check in CI holds the placed design to the plan.
 - The RTL, model and testbench change are patches in `eco/m1/` that make applies to a copy in `build/eco/m1`, whose vectors are regenerated from the patched model. The frozen design's files build the base and revision B as before.
-- `flow/m1/eco.tcl` cuts the D nets of five registers and drives them from 27 spares on either revision, found by query, with no cell added, removed, resized or moved. It reroutes only the touched nets. The router also moves neighbours to clear its own violations, so Metal1 to Metal5 and Via1 to Via4 change and TopVia1 and TopMetal1 are held (`runs/34_first_spare_grid.rst`).
+- `flow/m1/eco.tcl` cuts the D nets of five registers and drives them from 27 spares on either revision, found by query, with no cell added, removed, resized or moved. It reroutes only the touched nets. The router also moves neighbours to clear its own violations, so Metal1 to Metal5 and Via1 to Via4 change and TopVia1 and TopMetal1 are held (`runs/34_first_spare_grid.rst`). A held route that would keep Metal4 and up was tried after the release run and did not close (`runs/38_held_route.rst`).
 - Release 1.3 is commit a322fe8, signed off by run 37: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a322fe8 beside the working checkout ended with exit 0 after 180 minutes, with SIGNOFF PASS at `goulburn_fmt`, `goulburn_fmt_revb`, `goulburn_fmt_m1` and `goulburn_fmt_revb_m1`, the lock checked in the same run, and the own checks passing on each layout and failing on their bad inputs (`runs/37_signoff.rst`). `runs/signoff.csv` is the file that it wrote; it equals run 36's, and the two runs' final DEFs of the base and revision B are equal byte for byte, so the figures below, taken from run 36, are run 37's too. Run 36 (5c96a23) ended with exit 1 only because `check-frozen-bad`'s generator chose a dont_touch spare flop (`runs/36_signoff.rst`); run 35, the development build, decided the spares' supply fix and the final patch (`runs/35_release_1_3.rst`).
 - `make views check-views` built and checked the hand-off views of all four levels on run 37's databases.
 - Release 1.2 is commit ab70077 (signed off by run 33 at 9896886) and release 1.1 is commit 100567a. Each builds from its own checkout with `make signoff`.
@@ -86,7 +86,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 - `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then builds the metal revision's patched copy (`make eco-m1`), synthesizes it beside its bench (`signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`), runs `signoff run --early` on every level (the base and revision B on the placed database, the metal revisions on the patched synthesis), the floorplan, spare and scan check on the placed database (and on its bad settings and a bad spare placement, where it must fail), the 12-channel runs and the random-start reset runs of both RTLs, each with its bad input. `.ci/run` calls it. On this machine `.ci/run` took 15.7 minutes from a clean checkout of commit ac6c4dd with an empty HOME, at the lowest CPU priority beside the release run.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model. `make eco-m1` does the same for the patched copy in `build/eco/m1`, and `make eco-m1-bad` shows its vectors failing the unpatched RTL.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`, and `make spare-image` draws the spare clusters on the placed database. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
-- `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`.
+- `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`. `M1_ROUTE=held` routes the metal revisions by the held route of run 38, a trial that is not signed off and stops with an error on this design; `make check-splice` and `make check-splice-bad` test the splice that it uses on the base's routed database.
 - `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). It runs outside CI. In run 37 it took 180 minutes at 8 threads: 81 to the base's GDS, 118 to the end of the base's sign-off and of the builds of revision B and the base's metal revision beside it, and 180 to the end of the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
 - `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2) and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan and spare check on the placed and routed databases, `make revb-checks`, `make m1-checks`, `make revb-m1-checks` and the matching `check-routed-*` targets the same on the other levels, and `make check-frozen` compares every flop, clock gate and clock buffer of revision B with the base; the checks have `-bad` targets.
 - `make views` builds the hand-off views of the four levels into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
@@ -108,6 +108,6 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 - The views' timing model logs of release 1.1 reported 490 drivers without parasitics, 488 of them clock-tree dummy loads. Release 1.2's tree has no dummy loads.
 - The ECO's `repair_design` left two nets that were over their load limit in the stage's own extracted view (run 26); such drivers are now buffered by a load split before it (`flow/eco.tcl`, run 27). A slew miss of that kind has no such step; none was left in run 33, whose worst slew is 2.413 ns against 2.507 ns.
 - The clock skew of `clk` at slow is 0.593 ns in run 36 against the 0.6 ns limit (0.499 ns in run 33), measured by the project's own check; the tree was not rebalanced after the spares came in.
-- The metal revisions change Metal1 to Metal5: the incremental route moves nets that the patch did not touch, the clock trunk `clk_tap_2_clk` among them, to clear its own violations. Holding Metal4 and Metal5 needs the changed nets routed with every other net fixed, which has not been tried.
+- The metal revisions change Metal1 to Metal5: the incremental route moves nets that the patch did not touch, the clock trunk `clk_tap_2_clk` among them, to clear its own violations. A held route on Metal1 to Metal3 with every other net fixed (`M1_ROUTE=held`, run 38) did not close: its last round left a clock net against a spare's tie, and it reroutes seven touched nets whose own wiring uses Metal4 and Metal5, which still changes those masks (12 shapes against 38). Keeping the touched nets' old wiring and routing only the new branches was not tried. The aim of a change on Metal1 to Metal3 alone is missed by all three methods tried.
 - The flow's power estimate before routing (`make power-report`) matches pins by name to an earlier sign-off's activity, so the gates that run 29 did not have kept the tool's default activity; only sign-off's figure is measured.
 - Dynamic supply drop is not analysed. The decap cells (0.50 nF) are sized from the clock network's switched capacitance, not from a drop target.

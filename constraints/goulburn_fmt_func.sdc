@@ -1,4 +1,9 @@
-set clk_period 8.3333
+# The 128 MHz grade sets grade_clk_period and sources this file
+if {[info exists grade_clk_period]} {
+    set clk_period $grade_clk_period
+} else {
+    set clk_period 8.3333
+}
 set apb_period 20.0
 source constraints/goulburn_fmt_clocks.sdc
 

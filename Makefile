@@ -12,6 +12,8 @@ include scripts/checks.mk
 include flow/views.mk
 include flow/revb.mk
 include eco/m1.mk
+include grade/128.mk
+include flow/grade.mk
 include flow/m1.mk
 
 # FUNCTION
@@ -29,21 +31,27 @@ function-m1:
 # The function checks and the flow to global placement run side by side,
 # then the early sign-off and the floorplan check read the placed database.
 # The metal revision's patched copy is built, synthesized and benched beside
-# them, and every level gets its early sign-off.
+# them, and every level gets its early sign-off. The 128 MHz grade's copy is
+# built beside the first step, benched beside the metal revision's, and its
+# 12-channel run and bad inputs run beside the early sign-off.
 test:
 	$(MAKE) function & function_job=$$!; \
+	$(MAKE) grade-128 & grade_job=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$function_job; function_status=$$?; \
-	test $$place_status -eq 0 -a $$function_status -eq 0
+	wait $$grade_job; grade_status=$$?; \
+	test $$place_status -eq 0 -a $$function_status -eq 0 -a $$grade_status -eq 0
 	$(MAKE) eco-m1
 	$(MAKE) eco-m1-synth & synth_job=$$!; \
+	$(MAKE) grade-128-function & grade_job=$$!; \
 	$(MAKE) function-m1; bench_status=$$?; \
 	wait $$synth_job; synth_status=$$?; \
-	test $$bench_status -eq 0 -a $$synth_status -eq 0
-	$(MAKE) early
-	$(MAKE) early-revb
-	$(MAKE) early-m1
-	$(MAKE) early-revb-m1
+	wait $$grade_job; grade_status=$$?; \
+	test $$bench_status -eq 0 -a $$synth_status -eq 0 -a $$grade_status -eq 0
+	$(MAKE) grade-128-c12 grade-128-bad & grade_job=$$!; \
+	$(MAKE) early && $(MAKE) early-revb && $(MAKE) early-m1 && $(MAKE) early-revb-m1; early_status=$$?; \
+	wait $$grade_job; grade_status=$$?; \
+	test $$early_status -eq 0 -a $$grade_status -eq 0
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-floorplan-spares-bad

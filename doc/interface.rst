@@ -5,6 +5,33 @@ Goulburn-FMT has five interfaces: the two filter-bank streams on the north edge,
 
 ``CHANNELS`` is the number of channel slots per stream. It is a constant of the netlist, set in ``fmt_pkg``, and reads back in the ``ID`` register. The figures below are given for ``CHANNELS`` = 16 where a number is needed.
 
+They are also those of the base grade at 120 MHz. The 128 MHz grade (``goulburn_fmt_128``) has the same ports, frame length and registers, and differs only in these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 128 MHz
+   * - ``clk``
+     - 8.333 ns (60 MS/s per channel)
+     - 7.8125 ns (64 MS/s per channel)
+   * - epochs per second, epoch number (header word 1, ``EPOCH``)
+     - 75,000, 0 to 74,999
+     - 80,000, 0 to 79,999
+   * - ``EPOCH_LOAD`` values taken as the last epoch number
+     - 75,000 and more
+     - 80,000 and more
+   * - abandoned epoch number from which a resync steps the seconds count
+     - 37,500
+     - 40,000
+   * - ``COUNT_A`` and ``COUNT_B`` in a second, at most
+     - 60,000,000
+     - 64,000,000
+   * - format version, ``ID``
+     - 1, 0x0000_0110 (metal revision 1: 2, 0x0000_0210)
+     - 2, 0x0000_0210
+
 Ports
 -----
 
@@ -264,7 +291,7 @@ Header
 
 The header is eight 32-bit words in four beats. Word 2k is on ``fs_tdata[31:0]`` and word 2k + 1 on ``fs_tdata[63:32]`` of beat k.
 
-The header comes in two versions. The base and revision B as built send version 1. Metal revision 1 of each sends version 2, which adds the invalid flag in word 5 bit 31 and is otherwise the same. The version stands in word 4 and in the ``ID`` register, so a receiver can tell the two apart from either.
+The header comes in two versions. The base and revision B as built send version 1. Metal revision 1 of each and the 128 MHz grade send version 2, which adds the invalid flag in word 5 bit 31 and is otherwise the same. The version stands in word 4 and in the ``ID`` register, so a receiver can tell the two apart from either.
 
 .. list-table::
    :header-rows: 1

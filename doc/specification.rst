@@ -662,3 +662,41 @@ Timing
 
 The new header terms start at ``next_index``, ``next_buffer`` and the descriptor flags, which sit in the inner channel and the west region, and add up to five gate levels and about 1.5 mm of new wire ahead of the header register's mux. The old paths gain one mux. The path from the held APB address into ``rdata_hold`` is part of the bridge crossing and is bounded to two ``clk`` periods, like the bridge's other held values. Hold on the new paths is judged at fast, where the gates' own delay adds to the path.
 
+
+128 MHz grade
+-------------
+
+The 128 MHz grade serves a filter bank of 2,048 MS/s, whose sample clock divided by 16 gives ``clk`` at 128 MHz. Each channel then runs at 64 MS/s. An epoch is still 800 bank frames, 1,600 ``clk`` cycles and 800 samples per channel, but it now lasts 12.5 us, so a second holds 80,000 epochs. The grade is a new mask set whose RTL takes metal revision 1's change. Ports, frame length, registers, resets, scan and clock gating are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (120 MHz)
+     - 128 MHz grade
+   * - ``clk``
+     - 8.333 ns
+     - 7.8125 ns
+   * - channel sample rate
+     - 60 MS/s
+     - 64 MS/s
+   * - epochs per second
+     - 75,000
+     - 80,000
+   * - epoch number
+     - 0 to 74,999
+     - 0 to 79,999
+   * - a resync steps the second from the abandoned epoch number
+     - 37,500
+     - 40,000
+   * - level count per second, at most
+     - 60,000,000
+     - 64,000,000
+   * - format version, ``ID`` at 16 channels
+     - 1, 0x0000_0110 (metal revision 1: 2, 0x0000_0210)
+     - 2, 0x0000_0210
+
+- The top level has the parameter ``EPOCHS_PER_SECOND``, which it passes to ``fmt_epoch_ctrl`` for the wrap, the resync point and the largest epoch number that ``EPOCH_LOAD`` gives. Its default is ``fmt_pkg``'s ``EPOCHS_PER_SECOND``, which is the define ``FMT_EPOCHS_PER_SECOND`` when one is given and 75,000 otherwise, as ``CHANNELS`` follows ``FMT_CHANNELS``. No other part of the RTL depends on the count. The epoch number keeps its 17 bits, and 64,000,000 still fits the 26-bit level counts.
+- The parameter leaves the netlists as they were. ``make synth`` of the parameterized RTL gives run 37's ``1_2_yosys.v`` of the base byte for byte. The synthesis of metal revision 1's patched copy gives run 37's netlist of that variant byte for byte when the copy lies at a path with the same relative name, since Yosys writes the source path into every cell's attributes.
+- The grade's RTL is a copy in ``build/grade/128``, made by ``make grade-128`` from the frozen RTL with metal revision 1's patches (``eco/m1/``) and built with ``FMT_EPOCHS_PER_SECOND=80000``.
+- ``apb_pclk`` stays at 50 MHz, 2.56 ``clk`` cycles in place of 2.4. The minimum reset lengths stay 32 ``clk`` cycles and 8 ``apb_pclk`` cycles. At 128 MHz the 32 cycles are 250 ns, which still covers the 120 ns that the APB side needs, and 8 ``apb_pclk`` cycles are 20.5 ``clk`` cycles.

@@ -474,3 +474,81 @@ Checks
 No mutant of the draw falls on the new flag logic. We therefore ran eight hand-made changes of it on the copy, through the ten scenarios of the bench: the flag from bit 0 alone, from bit 3 alone, from bits 0 and 3 both, with bit 1, 2 or 4 added, stuck at 1, and from the other buffer's descriptor. Each failed at least one run. These changes are not kept as a make target.
 
 In the sign-off of run 35's metal revision of the base, the gate-level runs (``gatesim``) of the copy's bench passed on the patched synthesis and on the ECO's netlist (24 of 24), and ``rtl`` proved the ECO's netlist against the patched RTL (``runs/35_release_1_3.rst``).
+
+128 MHz grade
+-------------
+
+The 128 MHz grade (``goulburn_fmt_128``) runs ``clk`` at 7.8125 ns and counts 80,000 epochs a second (specification, "128 MHz grade"). Its RTL is the frozen RTL with metal revision 1's patches, built with ``FMT_EPOCHS_PER_SECOND=80000``. ``make grade-128`` makes its copy in ``build/grade/128`` in the way that ``make eco-m1`` makes the metal revision's:
+
+- ``rtl/``, ``model/``, ``tb/`` and ``design.json`` are copied, and the patches of ``eco/m1/`` and then of ``grade/128/`` are applied with no fuzz. ``grade/128/testbench.patch`` points the copy's testbench at ``build/grade/128/tests/cases/``.
+- The copy's model must pass its self-test. Besides the base's checks, it loads epochs 79,999 and 80,000 at 80,000 epochs a second, which must both be sent as 79,999 and wrap to epoch 0 of the next second, and resyncs inside epochs 37,500, 39,999 and 40,000, of which only the last steps the second (37,500 steps it at 75,000 epochs). With the wrap, the load limit or the resync point taken from 75,000, the self-test fails.
+- The copy's ``model/gen_cases.py --check`` writes every case with ``--epochs-per-second 80000 --clk-ns 7.8125 --held --resync-edges`` into ``build/grade/128/tests/cases`` and checks it against the model.
+- The copy's ``design.json`` names the copied files, sets ``"defines": ["FMT_EPOCHS_PER_SECOND=80000"]``, gives ``clk`` a ``period_ns`` and ``target_ns`` of 7.8125 and names the grade's flow settings and SDC. ``signoff`` adds the first clock's period to every run, so the bench and its power workload run at the grade's period.
+- ``grade/count_epochs.py`` counts, in every case's frames, the wraps after epoch 79,999 and the resyncs at epoch 40,000, and stops the target when either total is zero. The copy has eleven wraps in eight cases, a resync one bank frame into epoch 40,000 in ``pps_displaced`` and one on the start of epoch 40,000 in ``pps_half``, both with the second stepped.
+
+The copy is made again whenever a patch, a copied source, ``grade/128.mk`` or the count changes in content.
+
+We tried the forms of ``design.json``'s ``"defines"`` on the grade's configuration. A list of ``NAME=VALUE`` strings, a single such string and an object ``{"NAME": VALUE}`` all reach Verilator as ``-DNAME=VALUE``, and an entry that starts with ``-D`` does not. The copy uses the list. The define reaches the builds of the design check, the bench and coverage, the mutant check's read of the RTL, whose netlist compares the epoch with 79,999 and 40,000, and the RTL read of the ``rtl`` check. For the last we ran ``--only rtl`` with ``-D flow=`` on a work area that held run 37's routed metal revision of the base, which counts 75,000 epochs: it failed on 15 of 8,164 registers, ``u_epoch_ctrl.epoch`` among them. ``equiv`` compares two netlists and reads no define, so the grade's synthesis must take the define itself.
+
+Model and generator
+~~~~~~~~~~~~~~~~~~~
+
+The model takes the epochs per second as a figure (``GoulburnFmtModel(epochs_per_second=...)``) for the wrap, the load limit and the resync point, and the generator takes it for every loaded epoch number and the random load of ``reset_bridge``. With the defaults both give the base's vectors byte for byte, and ``make cases`` still reproduces ``tests/cases``.
+
+The bench's APB clock stays at 20 ns, so at the grade's clock an ``apb_pclk`` cycle is 2.56 ``clk`` cycles. The model's APB timing counts ``clk`` cycles that were set at 120 MHz, so ``--clk-ns`` scales its upper bounds and its ``apb_pclk`` period, and the generator's waits after an APB reset (22 and 52 cycles) become 24 and 56. Without them, ``reset_apb`` and ``random_core_first`` were refused by the model, since their first access after the reset would have been due before its release.
+
+With ``--held``, an access that falls due while an APB reset is armed or asserted starts in the model at the first ``apb_pclk`` edge after the release, as the bench starts it. Without it the model takes the access as started when it was due. In ``reset_bridge``, with both resets 0 to 2 cycles into a write, the write then starts in the last four ``apb_pclk`` cycles of the core reset, where the interface lets it be served. At 7.8125 ns the RTL served two of them, and the run failed on the read of ``USER`` after each (expected 00000000, received 6172ee3b and 85f15d25). With ``--held`` the model allows either outcome, and the generator makes that read tolerant, so it checks only the bits in which the written value and zero agree. The base's vectors were made without ``--held``. They expect ``apb_pslverr`` for these writes, which passes at 8.333 ns only with the bench's phase between the clocks.
+
+``--resync-edges`` adds to ``pps_displaced`` two resyncs, one bank frame into epoch 39,999 (the second is kept) and one bank frame into epoch 40,000 (the second steps), each after a load of epoch 39,999. It also makes the case ``pps_half``, with edges on the starts of epochs 39,999 and 40,000. The base's vectors have no resync at the half second.
+
+Against metal revision 1's vectors, which are those of run 37, ``pins.txt`` is the same in every case but ``pps_displaced``, which is longer, and ``random_core_first``, whose bank starts two cycles later. The frames and operations differ only in the loaded epoch numbers and the headers that carry them, the APB waits and tolerant reads above, and the added resyncs.
+
+Checks
+~~~~~~
+
+Run on this RTL with the commands below. The times are those of this machine at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make grade-128``
+     - copy made, self-test and ``--check`` pass, count passes (29 s)
+   * - ``make grade-128-function`` (``signoff run signoff/goulburn_fmt_128.toml -j 4 --only lock,design,bench``)
+     - SIGNOFF PARTIAL, lock, design and bench pass, 12 of 12 runs, ``frame_cycles`` 1600, ``ready_pct`` 60 (25 s)
+   * - ``make grade-128-mutants`` (``--only design,bench,mutants,coverage``), not in CI
+     - SIGNOFF PARTIAL, all four pass. Mutants: 28 of 30 over all modules and 19 of 20 in control logic, with the base's survivors. Coverage: 100% of lines (589 of 589), 99.6% of branches (235 of 236) (7 min)
+   * - ``make grade-128-c12``
+     - ``c12_split`` passes on the copy built at 12 channels with the define (22 s)
+   * - ``make grade-128-bad``
+     - every bad input fails on its expected line (87 s)
+   * - ``make grade-128-half``, not in CI
+     - fails, see below
+
+``make grade-128-bad`` passes only when each run below ends ``BENCH FAIL`` on the expected line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Expected miss
+   * - the copy's RTL without the define (75,000 epochs)
+     - ``pps_displaced``
+     - frame 2 beat 0, epoch 000124f7 (74,999) where 0001387f (79,999) is loaded
+   * -
+     - ``pps_displaced``
+     - ``SECONDS`` after the resync one bank frame into epoch 39,999, one more than expected (475aaea5 against 475aaea4), because 75,000 epochs step the second from 37,500
+   * - the base's RTL with the define (no metal revision 1 change)
+     - ``apb``
+     - ``ID`` read 00000110 where 00000210 is expected, and frame 0 beat 2 with 01101920 in word 4 where 02101920 is expected
+   * - the base's own vectors, counted at 80,000 epochs
+     - ``grade/count_epochs.py``
+     - no wrap after epoch 79,999 and no resync at epoch 40,000
+
+Listed misses
+~~~~~~~~~~~~~
+
+- ``pps_half`` fails on the RTL at its edge on the start of epoch 40,000 (``make grade-128-half``, row ``grade-128-half`` in ``signoff/pending``). The model steps the second there, because it takes the epoch that the edge displaces (40,000) as the abandoned one. The RTL keeps it, because it looks at the epoch that has just finished (39,999). The miss is ``SECONDS`` d0b8adcb where d0b8adcc is expected, and the header of the next frame. The specification's rule names the abandoned epoch, and at an epoch boundary none is abandoned, so it does not decide the case. The base behaves the same at 37,500: the same case generated at 75,000 epochs fails on the base's RTL in the same way. The run stays out of CI and out of the bench's twelve runs until the case is decided.
+- The grade's netlist, gate-level runs and power have not been run here. The flow of the grade is set up separately.

@@ -136,10 +136,30 @@ foreach inst [$block getInsts] {
 # register's selects at the east end, whose tap arrives about 0.7 ns before
 # the memory branch. On the memory branch they launched that much late and
 # set the worst setup paths (runs 19 and 23), so they stay on their quarter.
+#
+# With CLOCK_CHANNEL_TAPS, the clock gates of one corner-turn channel share
+# the tap of their mean position. A channel whose gates straddle a quarter
+# boundary otherwise copies its shift word into its hold word from one tap
+# to the other, and those paths took most of the routed ECO's hold buffers
+# (run 40).
+set channel_x [dict create]
+if {[info exists ::env(CLOCK_CHANNEL_TAPS)] && $::env(CLOCK_CHANNEL_TAPS)} {
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[regexp {^(u_corner_[ab]\.g_channel\\?\[\d+\\?\])\.u_\w+_gate\.u_cell$} [$inst getName] -> channel]} {
+            dict lappend channel_x $channel [lindex [centre $inst] 0]
+        }
+    }
+}
 set counts [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [centre $inst] x y
+    if {[regexp {^(u_corner_[ab]\.g_channel\\?\[\d+\\?\])\.u_\w+_gate\.u_cell$} [$inst getName] -> channel] &&
+            [dict exists $channel_x $channel]} {
+        set xs [dict get $channel_x $channel]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    }
     set quarter [expr {min(3, max(0, int(4 * ($x - $core_left) / $core_width)))}]
     set marker [expr {[string match {u_read_issue.mark_*} [$inst getName]] ||
         [string match {u_read_issue.issued_*} [$inst getName]]}]

@@ -1,11 +1,12 @@
 FLOW_WORK = $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/goulburn_fmt/base
+FLOW_VARIANT = base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/goulburn_fmt/$(FLOW_VARIANT)
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 # The platform sets FILL_CONFIG with a plain '=', so only the command line
 # overrides it.
 FLOW_FILL_CONFIG = $(FLOW_WORK)/fill_without_topmetal2.json
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-    FILL_CONFIG=$(FLOW_FILL_CONFIG)
+    FLOW_VARIANT=$(FLOW_VARIANT) FILL_CONFIG=$(FLOW_FILL_CONFIG)
 FLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 

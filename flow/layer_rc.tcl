@@ -23,6 +23,14 @@ set wire_rc_nominal {
     -signal {2.07259E-03 1.73072E-04}
     -clock {2.48603E-03 1.44812E-04}
 }
+# The 128 MHz grade estimates clock wires at what routing gives them
+# (CLOCK_WIRE_RC, nominal ohm and farad per um as above). The stock clock
+# value has 3.6 times Metal5's resistance, where the trunk runs mostly on
+# Metal5, so the tree was balanced against quarter taps that routed up to
+# 0.34 ns earlier than estimated (run 40).
+if {[info exists ::env(CLOCK_WIRE_RC)] && $::env(CLOCK_WIRE_RC) ne ""} {
+    dict set wire_rc_nominal -clock $::env(CLOCK_WIRE_RC)
+}
 set via_resistance {
     Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3
     TopVia1 4.0E-3 TopVia2 2.2E-3

@@ -1,12 +1,13 @@
 # HAND-OFF VIEWS
 # One set for each revision in VIEWS_DIR/REVISION, from the revision's final
-# database in FLOW_WORK: the base, revision B and the metal revisions m1 and
-# revb_m1. The base's comes from make gds, and a missing one stops make. The
-# others are remade by their ECO rules when they are older than their start
-# or the ECO scripts. Run without -j, since each OpenROAD
+# database in FLOW_WORK: the base, revision B, the metal revisions m1 and
+# revb_m1, and the 128 MHz grade g128. The base's comes from make gds and the
+# grade's from make grade-gds, and a missing one stops make. The others are
+# remade by their ECO rules when they are older than their start or the ECO
+# scripts. Run without -j, since each OpenROAD
 # session already takes VIEWS_THREADS.
 VIEWS_DIR ?= build/views
-REVISIONS ?= base revb m1 revb_m1
+REVISIONS ?= base revb m1 revb_m1 g128
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
@@ -23,10 +24,13 @@ VIEWS_SDC_func_m1 = $(VIEWS_SDC_func_base)
 VIEWS_SDC_shift_m1 = $(VIEWS_SDC_shift_base)
 VIEWS_SDC_func_revb_m1 = $(VIEWS_SDC_func_revb)
 VIEWS_SDC_shift_revb_m1 = $(VIEWS_SDC_shift_revb)
+VIEWS_SDC_func_g128 = constraints/goulburn_fmt_128_func.sdc
+VIEWS_SDC_shift_g128 = constraints/goulburn_fmt_128_shift.sdc
 VIEWS_FRAME_SIDE_base = east
 VIEWS_FRAME_SIDE_revb = south
 VIEWS_FRAME_SIDE_m1 = east
 VIEWS_FRAME_SIDE_revb_m1 = south
+VIEWS_FRAME_SIDE_g128 = east
 
 .PHONY: views check-views check-views-bad $(addprefix views-,$(REVISIONS)) $(addprefix check-views-,$(REVISIONS))
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import math
 import random
 import sys
 import time
@@ -33,6 +34,7 @@ APB_RESET_END = 22      # first apb_pclk cycle after a minimum APB reset, in clk
 # minimum length at these cycles, in place of the usual resets from cycle 0.
 START_RESETS = {'random_together': (0, 0), 'random_apb_first': (30, 0), 'random_core_first': (0, 40)}
 SIZED_RUNS = {'c12_split': 12}  # runs of a build with a channel count of their own
+RESYNC_RUNS = ['pps_half']      # made only with --resync-edges
 
 
 def thresh_addr(stream, channel):
@@ -44,9 +46,14 @@ def count_addr(stream, channel):
 
 
 class Case:
-    def __init__(self, name, channels):
+    def __init__(self, name, channels, figures, resync_edges=False):
         self.name = name
         self.channels = channels
+        self.figures = figures
+        self.epochs_per_second = figures['epochs_per_second']
+        self.last_epoch = self.epochs_per_second - 1
+        self.apb_scale = figures['pclk'] / model.PCLK
+        self.resync_edges = resync_edges
         self.rng = random.Random(zlib.crc32(f'{name}/{channels}'.encode()))
         self.columns = [[] for _ in range(8)]
         self.ops = []
@@ -71,6 +78,10 @@ class Case:
             self.op('RST_CORE', at=0, length=40, comment='both resets from cycle 0')
             self.op('RST_APB', at=0, length=10)
         self.apb_cursor = START_OPS
+
+    # Delays set in clk cycles at 120 MHz that count apb_pclk cycles
+    def apb_cycles(self, cycles):
+        return math.ceil(cycles * self.apb_scale)
 
     # PINS
 
@@ -234,6 +245,20 @@ class Case:
             values[key] = self.rng.choice(special) if self.rng.random() < 0.15 else self.rng.randrange(4, 110)
         return values
 
+    # time loaded for the next epoch start, and the time and events read after an edge
+    def load_time(self, second, number, begin, comment):
+        self.write(ADDR_SEC_LOAD, second & MASK, at=begin + 300, comment=comment)
+        self.write(ADDR_EPOCH_LOAD, number)
+        self.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+
+    def read_time(self, begin, comment):
+        self.read(ADDR_SECONDS, at=begin + 60, comment=comment)
+        self.read(ADDR_EPOCH)
+        self.read(ADDR_STATUS)
+        self.read(ADDR_EVENTS0)
+        self.read(ADDR_EVENTS1)
+        self.write(ADDR_STATUS, 0xF)
+
     def read_counts(self, channels=None, **options):
         channels = range(self.channels) if channels is None else channels
         for stream in (0, 1):
@@ -251,7 +276,7 @@ class Case:
 
 def finish(case, length, folder):
     pins = case.pins(length)
-    result = model.GoulburnFmtModel(case.channels).run(pins, case.ops)
+    result = model.GoulburnFmtModel(case.channels, **case.figures).run(pins, case.ops)
     folder = Path(folder) / case.name
     folder.mkdir(parents=True, exist_ok=True)
     model.write_pins(folder / 'pins.txt', pins)
@@ -270,7 +295,7 @@ def run_sustained(case):
     case.write(ADDR_STATION, rng.getrandbits(32), comment='station, user and the time, then enable')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, seconds)
-    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch - 1)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     case.pulse(300, note='first edge')
     case.send(300 + 6 * 1600 + 400)
@@ -445,10 +470,11 @@ def run_pps_missing(case):
     seconds = rng.getrandbits(32)
     case.start_bank(16)
     case.send(800)
-    case.write(ADDR_STATION, rng.getrandbits(32), comment='time 74998 loaded, thresholds committed at the start')
+    case.write(ADDR_STATION, rng.getrandbits(32),
+               comment=f'time {case.last_epoch - 1} loaded, thresholds committed at the start')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, seconds)
-    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch - 1)
     case.thresholds(case.random_thresholds(8))
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
     edge = case.apb_cursor + 60
@@ -462,8 +488,8 @@ def run_pps_missing(case):
     case.read(ADDR_EPOCH)
     case.write(ADDR_STATUS, 0x1)
     case.read(ADDR_STATUS)
-    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, comment='next start takes 74999 of second S+1')
-    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, comment=f'next start takes {case.last_epoch} of second S+1')
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     case.read(ADDR_COUNT_SECOND, comment='every count of second S')
     case.read_counts()
@@ -484,72 +510,107 @@ def run_pps_displaced(case):
     seconds = rng.getrandbits(32)
     case.start_bank(16)
     case.send(800)
-    case.write(ADDR_STATION, rng.getrandbits(32), comment='first start takes epoch 74999 of second S')
+    case.write(ADDR_STATION, rng.getrandbits(32), comment=f'first start takes epoch {case.last_epoch} of second S')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, seconds)
-    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     edge = case.apb_cursor + 60
     case.pulse(edge, note='first edge')
     case.send(edge + 3 * 1600)
     first = case.frame_at(edge)
 
-    def load(second, number, begin, comment):
-        case.write(ADDR_SEC_LOAD, second & MASK, at=begin + 300, comment=comment)
-        case.write(ADDR_EPOCH_LOAD, number)
-        case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
-
-    def check(begin, comment):
-        case.read(ADDR_SECONDS, at=begin + 60, comment=comment)
-        case.read(ADDR_EPOCH)
-        case.read(ADDR_STATUS)
-        case.read(ADDR_EVENTS0)
-        case.read(ADDR_EVENTS1)
-        case.write(ADDR_STATUS, 0xF)
-
-    # one bank frame early: epoch 74999 abandoned, the new second is S+1
+    # one bank frame early: the last epoch abandoned, the new second is S+1
     wrap = first + FRAMES_PER_EPOCH
     case.pulse(case.frames[wrap - 1], note='one bank frame before the wrap')
     first = wrap - 1
-    check(case.frames[first], 'edge one bank frame before the wrap')
-    load(seconds + 1, 74999, case.frames[first] + 200, 'next start takes 74999 of S+1')
+    case.read_time(case.frames[first], 'edge one bank frame before the wrap')
+    case.load_time(seconds + 1, case.last_epoch, case.frames[first] + 200, f'next start takes {case.last_epoch} of S+1')
     case.send(case.frames[first] + 4 * 1600)
 
     # one bank frame late: the wrap counts a missing second, epoch 0 is abandoned
     wrap = first + 2 * FRAMES_PER_EPOCH
     case.pulse(case.frames[wrap + 1], note='one bank frame after the wrap')
     first = wrap + 1
-    check(case.frames[first], 'edge one bank frame after the wrap')
-    load(seconds + 2, 74999, case.frames[first] + 200, 'next start takes 74999 of S+2')
+    case.read_time(case.frames[first], 'edge one bank frame after the wrap')
+    case.load_time(seconds + 2, case.last_epoch, case.frames[first] + 200, f'next start takes {case.last_epoch} of S+2')
     case.send(case.frames[first] + 4 * 1600)
 
-    # one cycle after the wrap: epoch 74999 is sent, only epoch 0 is discarded
+    # one cycle after the wrap: the last epoch is sent, only epoch 0 is discarded
     wrap = first + 2 * FRAMES_PER_EPOCH
     case.pulse(case.frames[wrap] + 1, note='one cycle after the wrap')
     first = case.frame_at(case.frames[wrap] + 1)
-    check(case.frames[first], 'edge one cycle after the wrap')
-    load(seconds + 3, 74998, case.frames[first] + 200, 'next start takes 74998 of S+3')
+    case.read_time(case.frames[first], 'edge one cycle after the wrap')
+    case.load_time(seconds + 3, case.last_epoch - 1, case.frames[first] + 200,
+                   f'next start takes {case.last_epoch - 1} of S+3')
     case.send(case.frames[first] + 4 * 1600)
 
-    # whole epoch early: the edge falls on the start of epoch 74999
+    # whole epoch early: the edge falls on the start of the last epoch
     boundary = first + 2 * FRAMES_PER_EPOCH
     case.pulse(case.frames[boundary], note='one epoch before the wrap')
     first = boundary
-    check(case.frames[first], 'edge one epoch before the wrap')
-    load(seconds + 4, 74999, case.frames[first] + 200, 'next start takes 74999 of S+4')
+    case.read_time(case.frames[first], 'edge one epoch before the wrap')
+    case.load_time(seconds + 4, case.last_epoch, case.frames[first] + 200, f'next start takes {case.last_epoch} of S+4')
     case.send(case.frames[first] + 4 * 1600)
 
-    # a few cycles early: epoch 74999 abandoned
+    # a few cycles early: the last epoch abandoned
     wrap = first + 2 * FRAMES_PER_EPOCH
     case.pulse(case.frames[wrap] - 7, note='seven cycles before the wrap')
     first = case.frame_at(case.frames[wrap] - 7)
-    check(case.frames[first], 'edge seven cycles before the wrap')
+    case.read_time(case.frames[first], 'edge seven cycles before the wrap')
 
     # extra pulse inside the second
     extra = first + 300
     case.pulse(case.frames[extra] - 1, note='extra pulse inside the second')
     first = extra
-    check(case.frames[first], 'extra pulse in the middle of the second')
+    case.read_time(case.frames[first], 'extra pulse in the middle of the second')
+
+    # one bank frame into the epochs on either side of the half second
+    # A resync steps the second only when the abandoned epoch number is the half second or more.
+    if case.resync_edges:
+        half = case.epochs_per_second // 2
+        for second, number in ((5, half - 1), (6, half)):
+            begin = case.frames[first]
+            case.load_time(seconds + second, half - 1, begin + 200, f'next start takes {half - 1} of S+{second}')
+            epochs = 1 + number - (half - 1)
+            case.send(begin + (epochs + 2) * 1600)
+            first += epochs * FRAMES_PER_EPOCH + 1
+            case.pulse(case.frames[first], note=f'one bank frame into epoch {number}')
+            case.read_time(case.frames[first], f'edge one bank frame into epoch {number}')
+    case.send(case.frames[first] + 2 * 1600)
+    end = case.epoch_frame(first, 1)
+    case.stop_bank(end)
+    return end + TAIL
+
+
+def run_pps_half(case):
+    rng = case.rng
+    seconds = rng.getrandbits(32)
+    half = case.epochs_per_second // 2
+    case.start_bank(16)
+    case.send(800)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment=f'first start takes epoch {half - 2} of second S')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.write(ADDR_SEC_LOAD, seconds)
+    case.write(ADDR_EPOCH_LOAD, half - 2)
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
+    edge = case.apb_cursor + 60
+    case.pulse(edge, note='first edge')
+    case.send(edge + 3 * 1600)
+    first = case.frame_at(edge)
+
+    # edges on the starts of the epochs on either side of the half second
+    # Nothing is abandoned at an epoch boundary, and the second steps when the epoch that the edge
+    # displaces is the half second or later.
+    for second, number in ((0, half - 1), (1, half)):
+        if second:
+            case.load_time(seconds + second, half - 1, case.frames[first] + 200,
+                           f'next start takes {half - 1} of S+{second}')
+        epochs = 1 + number - (half - 1)
+        case.send(case.frames[first] + (epochs + 2) * 1600)
+        first += epochs * FRAMES_PER_EPOCH
+        case.pulse(case.frames[first], note=f'on the start of epoch {number}')
+        case.read_time(case.frames[first], f'edge on the start of epoch {number}')
     case.send(case.frames[first] + 2 * 1600)
     end = case.epoch_frame(first, 1)
     case.stop_bank(end)
@@ -564,7 +625,7 @@ def run_beat_faults(case):
     case.write(ADDR_STATION, rng.getrandbits(32), comment='beats bad in form while ENABLE lands: no lock, no count')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, rng.getrandbits(32))
-    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch - 1)
     case.thresholds(case.random_thresholds(8))
     enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
     for cycle, phase in case.beats:
@@ -580,7 +641,7 @@ def run_beat_faults(case):
     case.send_frames(first + FRAMES_PER_EPOCH + 400)
     start = [case.epoch_frame(first, 0), case.epoch_frame(first, 1)]
 
-    # epoch 74998: phase mismatch, one-sided valid on either stream
+    # last epoch but one: phase mismatch, one-sided valid on either stream
     mismatch = case.frames[first + 100]
     case.set_beat(mismatch, phase_b=8 % channels)
     one_sided = case.beat_with_phase(case.frames[first + 200], case.phase_cycle[1])
@@ -588,7 +649,7 @@ def run_beat_faults(case):
     only_b = case.beat_with_phase(case.frames[first + 260], case.phase_cycle[0])
     case.set_beat(only_b, valid_a=0)
 
-    # epoch 74999: fault in its start beat, unexpected phase, phase beyond the map
+    # last epoch: fault in its start beat, unexpected phase, phase beyond the map
     case.set_beat(start[1], phase_a=case.phase_cycle[1], phase_b=case.phase_cycle[1])
     unexpected = case.frames[first + FRAMES_PER_EPOCH + 300]
     case.set_beat(unexpected, phase_a=4, phase_b=4)
@@ -600,7 +661,7 @@ def run_beat_faults(case):
     case.write(ADDR_STATUS, 0x8)
     case.read(ADDR_STATUS)
 
-    # gaps of several lengths in epoch 74999 and in the next, which is clean
+    # gaps of several lengths in the last epoch and in the next, which is clean
     pause = set()
     position = start[1] + 900
     for length in (1, 2, 5, 17, 3, 1, 8):
@@ -735,16 +796,16 @@ def run_reset_apb(case):
     reset = start[1] + 300
     case.read(ADDR_STATION, at=reset - 80, comment='minimum APB reset in the middle of frame 0')
     case.op('RST_APB', at=reset, length=8)
-    case.apb_cursor = reset + 22
-    case.read(ADDR_STATION, at=reset + 22, exact=True, comment='access in the first apb_pclk cycle after it')
+    case.apb_cursor = reset + case.apb_cycles(22)
+    case.read(ADDR_STATION, at=case.apb_cursor, exact=True, comment='access in the first apb_pclk cycle after it')
     case.read(ADDR_USER)
     case.read(ADDR_CTRL)
     case.read(ADDR_SEQUENCE)
     case.read(thresh_addr(1, 3))
     reset = start[2] + 700
     case.op('RST_APB', at=reset, length=20, comment='longer APB reset during epoch 2')
-    case.apb_cursor = reset + 52
-    case.read(ADDR_EVENTS0, at=reset + 52, exact=True)
+    case.apb_cursor = reset + case.apb_cycles(52)
+    case.read(ADDR_EVENTS0, at=case.apb_cursor, exact=True)
     case.write(thresh_addr(0, 5), 0x33)
     case.read(thresh_addr(0, 5))
     case.read(ADDR_STATUS)
@@ -760,7 +821,7 @@ def run_reset_bridge(case):
     case.write(ADDR_STATION, rng.getrandbits(32), comment='random start state with traffic')
     case.write(ADDR_USER, user)
     case.write(ADDR_SEC_LOAD, rng.getrandbits(32))
-    case.write(ADDR_EPOCH_LOAD, rng.randrange(75000))
+    case.write(ADDR_EPOCH_LOAD, rng.randrange(case.epochs_per_second))
     case.thresholds(case.random_thresholds(6))
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
     edge = case.apb_cursor + 60
@@ -786,7 +847,7 @@ def run_reset_bridge(case):
                     case.op('RST_APB', at=cycle + delay, length=8)
                 check = cycle + delay + 50
                 case.apb_cursor = check
-                case.read(ADDR_USER, at=check, exact=True)
+                case.read(ADDR_USER, at=check, exact=True, tolerant=True)
                 if core_reset_seen:
                     user = 0
                 cycle = check + 44
@@ -806,7 +867,7 @@ def run_apb(case):
     case.write(ADDR_STATION, rng.getrandbits(32), at=START_OPS, comment='ENABLE written while tim_pps is high')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, seconds)
-    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch)
     case.thresholds(case.random_thresholds(4))
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT, at=400, exact=True)
     case.read(ADDR_STATUS, at=560, comment='locked, not running, both requests pending')
@@ -817,7 +878,7 @@ def run_apb(case):
     first = case.frame_at(edge)
     start = [case.epoch_frame(first, epoch) for epoch in range(8)]
 
-    # map holes and read-only registers during epoch 74999
+    # map holes and read-only registers during the last epoch
     case.op('READ_ERR', 0x034, at=start[0] + 60, comment='unmapped addresses and channels beyond the map')
     case.op('WRITE_ERR', 0x0FC, rng.getrandbits(32))
     case.op('READ_ERR', ADDR_THRESH_A + 4 * channels)
@@ -841,7 +902,7 @@ def run_apb(case):
     case.write(thresh_addr(0, 2), 200, at=start[1] + 400, comment='threshold without COMMIT, applied at epoch 3')
     case.read(thresh_addr(0, 2))
     case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK)
-    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     case.read(ADDR_COUNT_SECOND)
     case.pulse(case.on_time(start[3]), note='on time for the second wrap')
@@ -888,7 +949,7 @@ def run_random_start(case):
     seconds = rng.getrandbits(32)
     core, apb = START_RESETS[case.name]
     core_end = core + CORE_RESET_MIN
-    apb_end = apb + APB_RESET_END
+    apb_end = apb + case.apb_cycles(APB_RESET_END)
     if core_end >= apb_end:
         case.apb_cursor = core_end
         case.op('READ_OK', ADDR_ID, at=core_end, exact=True, comment='access in the first cycle after the core reset')
@@ -905,10 +966,10 @@ def run_random_start(case):
 
     # two epochs on the reset thresholds, with the counts of the first read after the wrap
     case.start_bank(case.apb_cursor)
-    case.write(ADDR_STATION, rng.getrandbits(32), comment='first epoch 74999, then an on-time wrap')
+    case.write(ADDR_STATION, rng.getrandbits(32), comment=f'first epoch {case.last_epoch}, then an on-time wrap')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, seconds)
-    case.write(ADDR_EPOCH_LOAD, 74999)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     edge = case.apb_cursor + 60
     case.pulse(edge, note='first edge')
@@ -936,10 +997,11 @@ def run_c12_split(case):
     seconds = rng.getrandbits(32)
     case.start_bank(16)
     case.send(800)
-    case.write(ADDR_STATION, rng.getrandbits(32), comment='time 74998 loaded, thresholds committed at the start')
+    case.write(ADDR_STATION, rng.getrandbits(32),
+               comment=f'time {case.last_epoch - 1} loaded, thresholds committed at the start')
     case.write(ADDR_USER, rng.getrandbits(32))
     case.write(ADDR_SEC_LOAD, seconds)
-    case.write(ADDR_EPOCH_LOAD, 74998)
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch - 1)
     case.thresholds(case.random_thresholds(8))
     enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD | CTRL_COMMIT)
     edge = case.beat_with_phase(enable + 100, 8)
@@ -950,16 +1012,17 @@ def run_c12_split(case):
         raise ValueError(f'{case.name}: no bank frame in the beat of the edge')
     start = [case.epoch_frame(first, epoch) for epoch in range(6)]
 
-    # new sets applied at the starts of epoch 74999 and of the wrap
-    case.thresholds(case.random_thresholds(), at=start[0] + 40, comment='full set, applied by epoch 74999')
+    # new sets applied at the starts of the last epoch and of the wrap
+    case.thresholds(case.random_thresholds(), at=start[0] + 40, comment=f'full set, applied by epoch {case.last_epoch}')
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[1] - 300)
     case.thresholds(case.random_thresholds(), at=start[1] + 40, comment='full set, applied by the wrap')
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[2] - 300)
     case.pulse(case.on_time(start[2]), note='on time for the wrap')
 
-    # second S ends at the wrap, then 74999 of S+1 is loaded for a second wrap
-    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, at=start[2] + 40, comment='next start takes 74999 of S+1')
-    case.write(ADDR_EPOCH_LOAD, 74999)
+    # second S ends at the wrap, then the last epoch of S+1 is loaded for a second wrap
+    case.write(ADDR_SEC_LOAD, (seconds + 1) & MASK, at=start[2] + 40,
+               comment=f'next start takes {case.last_epoch} of S+1')
+    case.write(ADDR_EPOCH_LOAD, case.last_epoch)
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     case.read(ADDR_COUNT_SECOND, comment='every count of second S, which ended in lane 4')
     case.read_counts()
@@ -978,15 +1041,22 @@ def run_c12_split(case):
 def main():
     parser = argparse.ArgumentParser(description='Generate the Goulburn-FMT bench cases')
     parser.add_argument('--channels', type=int, default=16)
+    parser.add_argument('--epochs-per-second', type=int, default=model.EPOCHS_PER_SECOND)
+    parser.add_argument('--clk-ns', type=float, default=None, help='clk period of the bench (default 120 MHz)')
+    parser.add_argument('--held', action='store_true', help='accesses due in an APB reset wait for its release')
+    parser.add_argument('--resync-edges', action='store_true',
+                        help='add edges that resync on either side of the half second to pps_displaced')
     parser.add_argument('--out', default=str(Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
     parser.add_argument('--only', nargs='*', default=None)
     parser.add_argument('--check', action='store_true', help='read the files back and check them with the model')
     args = parser.parse_args()
+    figures = dict(epochs_per_second=args.epochs_per_second, held=args.held,
+                   pclk=model.PCLK if args.clk_ns is None else model.APB_PERIOD_NS / args.clk_ns)
     failed = False
-    for name in args.only or RUNS + list(SIZED_RUNS):
+    for name in args.only or RUNS + list(SIZED_RUNS) + (RESYNC_RUNS if args.resync_edges else []):
         begin = time.time()
         channels = SIZED_RUNS.get(name, args.channels)
-        case = Case(name, channels)
+        case = Case(name, channels, figures, args.resync_edges)
         try:
             length = globals()[f'run_{name}'](case)
             result, pins = finish(case, length, args.out)
@@ -1000,7 +1070,7 @@ def main():
         kinds = ''.join('M' if frame.kind == 'must' else 'm' for frame in result.frames)
         print(f'{name}: {length} cycles, frames {kinds}, {sizes}, {time.time() - begin:.1f} s')
         if args.check:
-            faults, _ = model.check_case(folder, channels)
+            faults, _ = model.check_case(folder, channels, **figures)
             for fault in faults:
                 print(f'{name}: {fault}')
             failed |= bool(faults)

@@ -9,8 +9,7 @@ from pathlib import Path
 # SIZES
 LANES = 8
 FRAMES_PER_EPOCH = 800
-EPOCHS_PER_SECOND = 75000
-HALF_SECOND = EPOCHS_PER_SECOND // 2
+EPOCHS_PER_SECOND = 75000      # the base grade, at 120 MHz
 HEADER_BEATS = 4
 CHANNEL_BEATS = 25
 FORMAT_VERSION = 1
@@ -68,7 +67,8 @@ DROP_MARGIN = 20            # epoch start against a drained buffer going FREE
 SAMPLE_GUARD = 12           # register sampled by the core against a write
 MUST_MARGIN = 40            # last beat of a must frame before a core reset
 END_MARGIN = 50             # last beat of a frame before the end of the run
-PCLK = 2.4                  # apb_pclk period in clk cycles
+APB_PERIOD_NS = 20.0
+PCLK = 2.4                  # apb_pclk period in clk cycles at 120 MHz
 
 # APB access in clk cycles from its setup phase: the core access and apb_pready
 APB_EFFECT_MIN = 3
@@ -184,28 +184,41 @@ class Access:
     in_reset: list
 
 
-def plan_accesses(ops):
+# The upper bounds of an access hold apb_pclk cycles, so they grow with the
+# apb_pclk period in clk cycles. With held set, an access due while an APB
+# reset is armed or asserted starts at the first apb_pclk edge after the
+# release, as the bench starts it. The base's vectors were made without it,
+# so they take such an access as started when it was due.
+def plan_accesses(ops, pclk=PCLK, held=False):
     core_resets = [(op.cycle, op.length) for op in ops if op.kind == 'RST_CORE']
     apb_resets = [(op.cycle, op.length) for op in ops if op.kind == 'RST_APB']
+    scale = pclk / PCLK
     accesses = []
     end_lo = end_hi = -1e9
     for index, op in enumerate(ops):
         if op.kind in RESET_KINDS:
             continue
-        start_lo = max(op.cycle, end_lo + PCLK)
-        start_hi = max(op.cycle, end_hi + PCLK) + PCLK
+        start_lo = max(op.cycle, end_lo + pclk)
+        start_hi = max(op.cycle, end_hi + pclk) + pclk
+        for cycle, length in apb_resets if held else ():
+            if start_hi >= cycle and start_lo <= cycle + pclk * (length + 1):
+                if cycle <= start_lo <= cycle + pclk * length:
+                    start_lo = cycle + pclk * (length + 1)
+                start_hi = max(start_hi, cycle + pclk * (length + 2))
         effect_lo = start_lo + APB_EFFECT_MIN
-        effect_hi = start_hi + APB_EFFECT_MAX
+        effect_hi = start_hi + APB_EFFECT_MAX * scale
         this_end_lo = start_lo + APB_END_MIN
-        this_end_hi = start_hi + APB_END_MAX
+        this_end_hi = start_hi + APB_END_MAX * scale
         certain_error = False
         racing = False
         in_reset = []
         for cycle, length in core_resets:
-            if this_end_hi < cycle - 1 or start_lo > cycle + length + APB_CORE_SEES_RELEASE:
+            if this_end_hi < cycle - 1 or start_lo > cycle + length + APB_CORE_SEES_RELEASE * scale:
                 continue
-            # An access already started when the core reset asserts completes before it or fails.
-            last = cycle + length + DECISION_DELAY if start_lo > cycle else float('inf')
+            # An access already started when the core reset asserts completes before it or fails. One that
+            # an APB reset holds back may start after it instead.
+            after = start_hi > cycle if held else start_lo > cycle
+            last = cycle + length + DECISION_DELAY if after else float('inf')
             in_reset.append((cycle - DECISION_DELAY - 1, last))
             if start_lo >= cycle + 1 and start_hi <= cycle + length:
                 certain_error = True
@@ -213,12 +226,12 @@ def plan_accesses(ops):
             else:
                 racing = True
         for cycle, length in apb_resets:
-            release = cycle + PCLK * (length + 1)
+            release = cycle + pclk * (length + 1)
             if this_end_hi < cycle - 1 or start_lo > release:
                 continue
             racing = True
-            effect_hi = max(effect_hi, release + APB_EFFECT_MAX)
-            this_end_hi = max(this_end_hi, release + APB_END_MAX)
+            effect_hi = max(effect_hi, release + APB_EFFECT_MAX * scale)
+            this_end_hi = max(this_end_hi, release + APB_END_MAX * scale)
         if this_end_hi - op.cycle > BENCH_TIMEOUT:
             raise ModelRefusal(f'{op.kind} at {op.cycle} may end {this_end_hi - op.cycle:.0f} cycles after its '
                                'cycle, too close to the bench time-out')
@@ -364,8 +377,9 @@ class OutputPath:
 
 
 class CoreRun:
-    def __init__(self, channels, pins, ops, chosen):
+    def __init__(self, channels, pins, ops, chosen, epochs_per_second):
         self.channels = channels
+        self.epochs_per_second = epochs_per_second
         self.pins = pins
         self.ops = ops
         self.chosen = chosen
@@ -506,7 +520,7 @@ class CoreRun:
         if regs.time_load:
             regs.sample('sec_load', k)
             regs.sample('epoch_load', k)
-            number = min(regs.epoch_load, EPOCHS_PER_SECOND - 1)
+            number = min(regs.epoch_load, self.epochs_per_second - 1)
             seconds = regs.sec_load
             regs.time_load = False
             loaded = True
@@ -589,7 +603,7 @@ class CoreRun:
             self.frame_epoch = current
             return True
         boundary = position == FRAMES_PER_EPOCH
-        wrap = boundary and current.number == EPOCHS_PER_SECOND - 1
+        wrap = boundary and current.number == self.epochs_per_second - 1
         regs = self.regs
         if edge and wrap:
             self.frame_epoch = self.start_epoch(k, 0, current.seconds + 1, 0, 'wrap')
@@ -597,7 +611,7 @@ class CoreRun:
             abandoned = current.number + 1 if boundary else current.number
             if not boundary:
                 self.abandon(current, k, 'resync')
-            step = 1 if abandoned >= HALF_SECOND else 0
+            step = 1 if abandoned >= self.epochs_per_second // 2 else 0
             regs.resyncs += 1
             self.event(STATUS_RESYNC)
             self.frame_epoch = self.start_epoch(k, 0, current.seconds + step, FLAG_RESYNC, 'resync')
@@ -775,22 +789,28 @@ class CoreRun:
 
 
 class GoulburnFmtModel:
-    def __init__(self, channels=16, scenarios=3, seed=1):
+    def __init__(self, channels=16, scenarios=3, seed=1, epochs_per_second=EPOCHS_PER_SECOND, pclk=PCLK, held=False):
         if not 12 <= channels <= 16:
             raise ValueError('CHANNELS must be 12 to 16')
+        # The epoch number has 17 bits and a level count 26.
+        if not 2 <= epochs_per_second <= min(1 << 17, COUNT_MASK // FRAMES_PER_EPOCH):
+            raise ValueError(f'{epochs_per_second} epochs a second do not fit the counters')
         self.channels = channels
+        self.epochs_per_second = epochs_per_second
+        self.pclk = pclk
+        self.held = held
         self.scenarios = scenarios
         self.seed = seed
 
     def run(self, pins, ops):
         ops = sorted(ops, key=lambda op: op.cycle)
-        accesses = plan_accesses(ops)
+        accesses = plan_accesses(ops, self.pclk, self.held)
         rng = random.Random(self.seed)
         policies = ['early', 'late'] + ['random'] * self.scenarios
         outcomes = []
         for policy in policies:
             chosen = schedule(accesses, policy, rng)
-            core = CoreRun(self.channels, pins, ops, chosen)
+            core = CoreRun(self.channels, pins, ops, chosen, self.epochs_per_second)
             frames = core.run()
             outcomes.append((policy, core, frames))
         return self.merge(pins, ops, accesses, outcomes)
@@ -830,7 +850,7 @@ class GoulburnFmtModel:
                 if not served:
                     # Cut by the reset in every timing: a completed read can only hold a value that
                     # does not depend on the moment, so take it from a register file out of reset.
-                    served = [CoreRun(self.channels, pins, [], {}).access(op, 0)]
+                    served = [CoreRun(self.channels, pins, [], {}, self.epochs_per_second).access(op, 0)]
                     if served[0] == 'error':
                         raise ModelRefusal(f'{where} has no value to expect')
                 differ = 0
@@ -965,12 +985,12 @@ def read_frames(path):
     return frames
 
 
-def check_case(folder, channels):
+def check_case(folder, channels, **figures):
     folder = Path(folder)
     pins = read_pins(folder / 'pins.txt')
     ops = read_ops(folder / 'ops.txt')
     frames = read_frames(folder / 'frames.txt')
-    result = GoulburnFmtModel(channels).run(pins, ops)
+    result = GoulburnFmtModel(channels, **figures).run(pins, ops)
     faults = []
     if len(result.frames) != len(frames):
         faults.append(f'{len(frames)} frames in the file, {len(result.frames)} from the model')
@@ -989,11 +1009,16 @@ def main():
     parser = argparse.ArgumentParser(description='Goulburn-FMT reference model')
     parser.add_argument('cases', nargs='+', help='case folders to check (pins.txt, ops.txt, frames.txt)')
     parser.add_argument('--channels', type=int, default=16)
+    parser.add_argument('--epochs-per-second', type=int, default=EPOCHS_PER_SECOND)
+    parser.add_argument('--clk-ns', type=float, default=None, help='clk period of the bench (default 120 MHz)')
+    parser.add_argument('--held', action='store_true', help='accesses due in an APB reset wait for its release')
     args = parser.parse_args()
+    figures = dict(epochs_per_second=args.epochs_per_second, held=args.held,
+                   pclk=PCLK if args.clk_ns is None else APB_PERIOD_NS / args.clk_ns)
     failed = 0
     for folder in args.cases:
         try:
-            faults, result = check_case(folder, args.channels)
+            faults, result = check_case(folder, args.channels, **figures)
         except ModelRefusal as refusal:
             faults = [f'model refused: {refusal}']
         for fault in faults:

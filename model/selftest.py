@@ -137,5 +137,32 @@ try:
 except ModelRefusal:
     check('read across an epoch start refused', True)
 
+# 128 MHZ GRADE
+# At 80,000 epochs a second a loaded 79,999 is sent as it is, and so is 80,000 or more as 79,999. With no
+# edge at the wrap, the next frame is epoch 0 of S+1 with the missing flag.
+grade = dict(scenarios=0, epochs_per_second=80000)
+pins = stream(300 + 2 * 1600 + 1200, [300])
+for load in (79999, 80000):
+    result = model.GoulburnFmtModel(16, **grade).run(pins, start_ops(seconds, load))
+    frames = [(frame.sequence, header(frame)[:2], header(frame)[5] & 0x1F) for frame in result.frames]
+    expected = [(0, [seconds, 79999], FLAG_TIME_LOADED), (1, [seconds + 1, 0], FLAG_MISSING)]
+    check(f'load {load} wraps after 79999 at 80,000 epochs', frames == expected, str(frames))
+
+# An edge at 1000 abandons the loaded epoch, and the second steps from 40,000 on.
+pins = stream(1000 + 1600 + 1200, [300, 1000])
+for load, step in ((39999, 0), (40000, 1), (37500, 0)):
+    result = model.GoulburnFmtModel(16, **grade).run(pins, start_ops(seconds, load))
+    frames = [(frame.sequence, header(frame)[:2], header(frame)[5] & 0x1F) for frame in result.frames]
+    expected = [(1, [seconds + step, 0], FLAG_RESYNC)]
+    check(f'resync in epoch {load} at 80,000 epochs gives S+{step}', frames == expected, str(frames))
+result = model.GoulburnFmtModel(16, scenarios=0).run(pins, start_ops(seconds, 37500))
+frames = [(frame.sequence, header(frame)[:2]) for frame in result.frames]
+check('resync in epoch 37500 at 75,000 epochs gives S+1', frames == [(1, [seconds + 1, 0])], str(frames))
+try:
+    model.GoulburnFmtModel(16, epochs_per_second=90000)
+    check('90,000 epochs refused, a count would pass 26 bits', False)
+except ValueError:
+    check('90,000 epochs refused, a count would pass 26 bits', True)
+
 print(f'{len(failures)} failed' if failures else 'model self-test passed')
 sys.exit(1 if failures else 0)

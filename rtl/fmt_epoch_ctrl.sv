@@ -1,7 +1,7 @@
 // Epoch controller: phase lock, beat faults, 1PPS alignment, epochs, buffers and descriptors.
 module fmt_epoch_ctrl
   import fmt_pkg::*;
-(
+#(parameter int EPOCHS_PER_SECOND = fmt_pkg::EPOCHS_PER_SECOND) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,

@@ -15,7 +15,11 @@ package fmt_pkg;
   localparam int SAMPLES_PER_WORD = 16;
   localparam int WORDS_PER_CHANNEL = 50;
   localparam int FRAMES_PER_EPOCH = 800;
+`ifdef FMT_EPOCHS_PER_SECOND
+  localparam int EPOCHS_PER_SECOND = `FMT_EPOCHS_PER_SECOND;
+`else
   localparam int EPOCHS_PER_SECOND = 75000;
+`endif
   localparam int HEADER_BEATS = 4;
   localparam int CHANNEL_BEATS = WORDS_PER_CHANNEL / 2;
   localparam int FRAME_BEATS = HEADER_BEATS + 2 * CHANNELS * CHANNEL_BEATS;

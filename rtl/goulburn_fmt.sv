@@ -1,7 +1,7 @@
 // Goulburn-FMT channelized data formatter.
 module goulburn_fmt
   import fmt_pkg::*;
-(
+#(parameter int EPOCHS_PER_SECOND = fmt_pkg::EPOCHS_PER_SECOND) (
   // Core clock and reset
   input  logic        clk,
   input  logic        rst_n,
@@ -134,7 +134,7 @@ module goulburn_fmt
   logic [31:0]           sequence_number;
   logic [31:0]           count_second;
 
-  fmt_epoch_ctrl u_epoch_ctrl (
+  fmt_epoch_ctrl #(.EPOCHS_PER_SECOND(EPOCHS_PER_SECOND)) u_epoch_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),

@@ -65,4 +65,4 @@ Decisions
 - Bank read data: the capture registers are placed at their pins, in the two rows next to each macro's edge, before global placement (``flow/grade/macro_place.tcl``). This is the only group that fails by more than what the grade's own synthesis and repair at its period can be expected to gain.
 - Corner turn, frame packer and header select: these are logic paths with no floorplan cause. They are left to synthesis at 7.8125 ns and to the flow's repair at the grade's period.
 - Read issue loop: it keeps 0.85 ns, and the macros' input pins 1.2 ns, so the single-cycle loop needs no change.
-- The macros' clock: the memory branch now reaches ``A_CLK`` 0.13 ns after the capture registers' clock on the worst path (five balance buffers on the branch), against the 0.2 ns ahead that the tree was built for. It is not changed for the grade, because the macros count in the skew target, which the balance holds.
+- The macros' clock: on the worst path, with the late derate on the launch and the early derate on the capture, ``A_CLK`` of bank 5 rises at 2.119 ns and the register's clock at 1.993 ns. Without derates the capture registers of all banks clock at 2.16 to 2.39 ns (mean 2.27 ns) and the macros at 2.12 to 2.16 ns, so the macros already lead. The memory branch reaches ``A_CLK`` through five balance buffers. It is not changed for the grade, because the macros count in the skew target, which the balance holds.

@@ -7,7 +7,7 @@
 PYTHON_EXE ?= python3
 CHECKS_DIR ?= build/checks
 FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/goulburn_fmt/base
-FLOW_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/goulburn_fmt/base
+FLOW_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/goulburn_fmt/$(FLOW_VARIANT)
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v

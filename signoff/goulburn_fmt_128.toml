@@ -20,4 +20,4 @@ sdc = ["constraints/goulburn_fmt_128_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/goulburn_fmt_shift.sdc"]
+sdc = ["constraints/goulburn_fmt_128_shift.sdc"]

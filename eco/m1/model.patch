@@ -1,9 +1,9 @@
 diff --git a/model/goulburn_fmt_model.py b/model/goulburn_fmt_model.py
-index 7f10003..36225ab 100644
+index 21a5ff3..13ff403 100644
 --- a/model/goulburn_fmt_model.py
 +++ b/model/goulburn_fmt_model.py
-@@ -13,7 +13,7 @@ EPOCHS_PER_SECOND = 75000
- HALF_SECOND = EPOCHS_PER_SECOND // 2
+@@ -12,7 +12,7 @@ FRAMES_PER_EPOCH = 800
+ EPOCHS_PER_SECOND = 75000      # the base grade, at 120 MHz
  HEADER_BEATS = 4
  CHANNEL_BEATS = 25
 -FORMAT_VERSION = 1
@@ -11,7 +11,7 @@ index 7f10003..36225ab 100644
  FIFO_DEPTH = 8
  THRESH_RESET = 0x20
  COUNT_MASK = (1 << 26) - 1
-@@ -26,6 +26,8 @@ FLAG_DROPPED = 0x04
+@@ -25,6 +25,8 @@ FLAG_DROPPED = 0x04
  FLAG_BAD_BEAT = 0x08
  FLAG_TIME_LOADED = 0x10
  CARRIED_FLAGS = FLAG_MISSING | FLAG_RESYNC | FLAG_DROPPED
@@ -30,7 +30,7 @@ index 7f10003..36225ab 100644
          0,
      ]
 diff --git a/model/selftest.py b/model/selftest.py
-index 4103ef4..c2028bf 100644
+index 13cd931..0fa4b43 100644
 --- a/model/selftest.py
 +++ b/model/selftest.py
 @@ -7,8 +7,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))

@@ -33,7 +33,8 @@ function-m1:
 # The metal revision's patched copy is built, synthesized and benched beside
 # them, and every level gets its early sign-off. The 128 MHz grade's copy is
 # built beside the first step, benched beside the metal revision's, and its
-# 12-channel run and bad inputs run beside the early sign-off.
+# 12-channel run and bad inputs run beside the early sign-off, which judges
+# the grade on its own synthesis.
 test:
 	$(MAKE) function & function_job=$$!; \
 	$(MAKE) grade-128 & grade_job=$$!; \
@@ -49,12 +50,14 @@ test:
 	wait $$grade_job; grade_status=$$?; \
 	test $$bench_status -eq 0 -a $$synth_status -eq 0 -a $$grade_status -eq 0
 	$(MAKE) grade-128-c12 grade-128-bad & grade_job=$$!; \
-	$(MAKE) early && $(MAKE) early-revb && $(MAKE) early-m1 && $(MAKE) early-revb-m1; early_status=$$?; \
+	$(MAKE) early && $(MAKE) early-revb && $(MAKE) early-m1 && $(MAKE) early-revb-m1 && \
+	    $(MAKE) early-128; early_status=$$?; \
 	wait $$grade_job; grade_status=$$?; \
 	test $$early_status -eq 0 -a $$grade_status -eq 0
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-floorplan-spares-bad
+	$(MAKE) check-floorplan-stale-bad
 	$(MAKE) bench-c12
 	$(MAKE) bench-c12-bad
 	$(MAKE) bench-random

@@ -65,6 +65,8 @@ A metal revision has the base layers of its start, so its cells, their places, t
      - ``goulburn_fmt_func.sdc``, ``goulburn_fmt_shift.sdc``
      - the mode's SDC under ``constraints/`` with every file that it sources written in line
 
+The GDS holds filler cells but no metal fill on any layer. The kit's density rules are therefore the chip's, judged on the chip's layout after its fill, and that fill must be drawn over the block's area too, in the merged layout, since the abstract obstructs Metal1 to TopMetal1 over the whole block.
+
 The SPEF files come from one extraction with the platform's OpenRCX rules, in the same way as ``flow/eco_extract.tcl`` makes them for the ECO. The rules are nominal, so the slow and fast copies carry sign-off's capacitance scale in their ``*C_UNIT`` line (1.12 and 0.88) and resistance is not scaled. These are not the flow's own ``6_final.spef``, which has the nominal scale only. On run 32 the three files of each revision were equal to sign-off's own extraction apart from the date line.
 
 .. list-table::
@@ -443,7 +445,7 @@ The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops
 What was not checked
 --------------------
 
-- DRC ran with the kit's main deck only, with the SRAM macros as black boxes. The density rules and the kit's extra rule sets were not run. The block holds filler cells but no metal fill, so density must be met at chip level.
+- DRC ran with the kit's main deck only, with the SRAM macros as black boxes. The kit's extra rule sets were not run to the end, and the density rules, which are the chip's (see Views), were not run.
 - Every timing figure that passes through the SRAMs rests on the kit's Liberty models of ``RM_IHPSG13_1P_512x32_c2_bm_bist``, which we have not checked against the macro's layout or by simulation. That includes the block's setup slack, the macros' hold repair, the 64 fF load limit of the macro outputs and the arcs of the timing models on the read path to the frame stream.
 - ``make check-views`` checks that the views are complete and agree with the netlist in ports, pins, corners and outline. It does not time the models against the flat block, and no top has yet been timed with them.
 - Dynamic supply drop was not analysed, and the decap cells were not sized against it.

@@ -78,10 +78,11 @@ route-image: gds
 
 # SIGN-OFF
 # The whole build from a clean checkout, then signoff and the project's own
-# checks at every level: the base, revision B (flow/revb.mk) and the metal
-# revisions of both (flow/m1.mk). Independent levels run side by side, two
-# at a time at 8 threads each, and each branch writes its log to
-# build/signoff/logs. Every step runs even after a miss, and the target
+# checks at every level: the base, revision B (flow/revb.mk), the metal
+# revisions of both (flow/m1.mk) and the 128 MHz grade (flow/grade.mk). The
+# grade's branch runs from the start beside the base's build and the
+# revisions that follow it, two at a time at 8 threads each, and each branch
+# writes its log to build/signoff/logs. Every step runs even after a miss, and the target
 # fails if any failed. It takes hours, so it stays out of CI.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv after a change that moves
 # the main figures.
@@ -99,18 +100,18 @@ done; exit $$status
 endef
 
 signoff:
-	rm -rf $(FLOW_WORK) build/eco build/signoff build/checks
+	rm -rf $(FLOW_WORK) build/eco build/grade build/signoff build/checks
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) eco-m1
-	$(MAKE) eco-m1-synth
-	$(MAKE) gds
+	$(MAKE) $(FLOW_FILL_CONFIG)
 	status=0; \
+	( $(call run_branch,grade,grade-gds signoff-128) ) & grade=$$!; \
+	( $(call run_branch,start,eco-m1 eco-m1-synth gds) ) || status=1; \
 	( $(call run_branch,base,signoff-base) ) & base=$$!; \
 	( $(call run_branch,revisions,revb m1) ) & revisions=$$!; \
 	wait $$base || status=1; wait $$revisions || status=1; \
 	( $(call run_branch,revb,signoff-revb signoff-m1) ) & revb=$$!; \
 	( $(call run_branch,revb_m1,revb-m1 signoff-revb-m1) ) & revb_m1=$$!; \
-	wait $$revb || status=1; wait $$revb_m1 || status=1; \
+	wait $$revb || status=1; wait $$revb_m1 || status=1; wait $$grade || status=1; \
 	grep -h '^SIGNOFF \|^signoff: make' $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
@@ -137,42 +138,53 @@ early-m1: eco-m1-synth
 early-revb-m1: eco-m1-synth
 	signoff run signoff/goulburn_fmt_revb_m1.toml --early $(ECO_M1_SYNTH) --out build/signoff_early_revb_m1
 
-CHECK_FLOORPLAN = FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
-    FLOW_SDC=$(CURDIR)/constraints/goulburn_fmt_func.sdc FLOW_LIBERTY="$(FLOW_LIBERTY)" \
+# The check reads the databases that it is given and never runs the flow. A
+# placement whose record of its inputs is missing, or differs from the
+# current settings, constraints and RTL, fails as stale (check_floorplan.tcl,
+# PLACEMENT INPUTS), so run make place first.
+CHECK_SDC = $(CURDIR)/constraints/goulburn_fmt_func.sdc
+CHECK_FLOORPLAN_TOOL = FLOW_SDC=$(CHECK_SDC) FLOW_LIBERTY="$(FLOW_LIBERTY)" \
     openroad -no_init -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+    $(CHECK_FLOORPLAN_TOOL)
 
-check-floorplan: place
+check-floorplan:
 	FLOW_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN)
 
 # tests/cases/floorplan_bad.sed turns the flow's settings into ones that break
-# the targets (utilization, chain count, top routing layer), so the check
-# must fail on them.
+# the targets (die area, chain count, top routing layer), so the check must
+# fail on each of them. The copy is stale as well.
 BAD_CONFIG = build/checks/floorplan_bad.mk
+BAD_REASONS = 'die area setting 0 0 3600.00 733.32 is the frozen' 'scan chain target 9 is 10' \
+	'highest routing layer TopMetal2 is Metal5' 'stale placement: inputs changed .*: config build/checks/floorplan_bad.mk'
 
-check-floorplan-bad: place
+check-floorplan-bad:
 	@mkdir -p $(dir $(BAD_CONFIG))
 	sed -f tests/cases/floorplan_bad.sed $(FLOW_CONFIG) > $(BAD_CONFIG)
 	@if cmp -s $(FLOW_CONFIG) $(BAD_CONFIG); then echo "check-floorplan-bad: the bad settings were not made" >&2; exit 1; fi
-	@if FLOW_CONFIG=$(CURDIR)/$(BAD_CONFIG) $(CHECK_FLOORPLAN); then \
-	    echo "check-floorplan-bad: the check passed a bad input" >&2; exit 1; \
-	else \
-	    echo "check-floorplan-bad: the check failed on the bad input, as it must"; \
-	fi
+	@FLOW_CONFIG=$(CURDIR)/$(BAD_CONFIG) $(CHECK_FLOORPLAN) > build/checks/floorplan_bad.log 2>&1; \
+	status=$$?; grep '^FAIL' build/checks/floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad input" >&2; exit 1; fi; \
+	for reason in $(BAD_REASONS); do \
+	    if ! grep -q "^FAIL: $$reason" build/checks/floorplan_bad.log; then \
+	        echo "check-floorplan-bad: no failure '$$reason'" >&2; exit 1; fi; \
+	done; \
+	echo "check-floorplan-bad: the die area, chain count and routing layer were all seen, as they must be"
 
 # tests/cases/spares/make_spare_case.tcl copies the placed database with one
 # spare moved off its grid point, one spare input on the clock and one spare
-# removed, and the spare plan's checks must fail on each.
+# removed, and the spare plan's checks must fail on each. The copy is held to
+# the record of the placement that it was made from.
 SPARES_BAD_DIR = build/checks/spares_bad
 SPARES_BAD_REASONS = 'hold 15 cells each in the planned mix spare_r3_c05' 'within 40 um of its grid point {spare_r0_c00' \
 	'tied low in its own cluster spare_r1_c00_inv_1_0/A' 'no spare input is on a clock net spare_r1_c00_inv_1_0/A'
 
-check-floorplan-spares-bad: place
+check-floorplan-spares-bad:
 	@mkdir -p $(SPARES_BAD_DIR)
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(SPARES_BAD_DIR)/spares_bad.odb \
 	    openroad -no_init -no_splash -threads 1 -exit tests/cases/spares/make_spare_case.tcl
 	@FLOW_CONFIG=$(FLOW_CONFIG) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(SPARES_BAD_DIR)/spares_bad.odb \
-	    FLOW_SDC=$(CURDIR)/constraints/goulburn_fmt_func.sdc FLOW_LIBERTY="$(FLOW_LIBERTY)" \
-	    openroad -no_init -exit scripts/check_floorplan.tcl > $(SPARES_BAD_DIR)/check.log 2>&1; \
+	    PLACE_RECORD=$(FLOW_RESULTS)/3_place.inputs $(CHECK_FLOORPLAN_TOOL) > $(SPARES_BAD_DIR)/check.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|FIGURE spare)' $(SPARES_BAD_DIR)/check.log; \
 	if [ $$status -eq 0 ]; then echo "check-floorplan-spares-bad: the check passed a bad input" >&2; exit 1; fi; \
 	for reason in $(SPARES_BAD_REASONS); do \
@@ -181,22 +193,60 @@ check-floorplan-spares-bad: place
 	done; \
 	echo "check-floorplan-spares-bad: the moved, clocked and missing spares were all seen, as they must be"
 
+# Three stale placements, each of which must fail with its stale line and no
+# other failure: the settings changed after placement in a setting that the
+# check does not judge (tests/cases/stale_place/changed_config.sed), the
+# placed database without its record, and the record beside a copy with one
+# cell moved (tests/cases/stale_place/move_cell.tcl).
+STALE_BAD_DIR = build/checks/stale_bad
+
+# stale_case NAME PATTERN: the check ran to its end in NAME.log with exactly
+# one failure, which matches PATTERN.
+define stale_case
+if ! grep -q '^check_floorplan: 1 failures$$' $(STALE_BAD_DIR)/$(1).log || \
+        ! grep -q '^FAIL: stale placement: $(2)' $(STALE_BAD_DIR)/$(1).log; then \
+    echo "check-floorplan-stale-bad: $(1) did not fail on its stale line alone" >&2; exit 1; fi
+endef
+
+.PHONY: check-floorplan-stale-bad
+check-floorplan-stale-bad:
+	rm -rf $(STALE_BAD_DIR)
+	mkdir -p $(STALE_BAD_DIR)/no_record
+	sed -f tests/cases/stale_place/changed_config.sed $(FLOW_CONFIG) > $(STALE_BAD_DIR)/changed.mk
+	@if cmp -s $(FLOW_CONFIG) $(STALE_BAD_DIR)/changed.mk; then \
+	    echo "check-floorplan-stale-bad: the changed settings were not made" >&2; exit 1; fi
+	ln -s $(FLOW_RESULTS)/3_place.odb $(STALE_BAD_DIR)/no_record/3_place.odb
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(STALE_BAD_DIR)/moved.odb \
+	    openroad -no_init -no_splash -threads 1 -exit tests/cases/stale_place/move_cell.tcl
+	cp $(FLOW_RESULTS)/3_place.inputs $(STALE_BAD_DIR)/moved.inputs
+	-FLOW_CONFIG=$(CURDIR)/$(STALE_BAD_DIR)/changed.mk $(CHECK_FLOORPLAN) > $(STALE_BAD_DIR)/changed.log 2>&1
+	-FLOW_CONFIG=$(FLOW_CONFIG) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(STALE_BAD_DIR)/no_record/3_place.odb \
+	    $(CHECK_FLOORPLAN_TOOL) > $(STALE_BAD_DIR)/no_record.log 2>&1
+	-FLOW_CONFIG=$(FLOW_CONFIG) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(STALE_BAD_DIR)/moved.odb \
+	    $(CHECK_FLOORPLAN_TOOL) > $(STALE_BAD_DIR)/moved.log 2>&1
+	@grep -H '^FAIL' $(STALE_BAD_DIR)/*.log
+	@$(call stale_case,changed,inputs changed .*: config $(STALE_BAD_DIR)/changed.mk)
+	@$(call stale_case,no_record,no record of its inputs at )
+	@$(call stale_case,moved,.*moved.inputs records other cells than )
+	@echo "check-floorplan-stale-bad: the changed settings, the missing record and the moved cell were all seen, as they must be"
+
 # The same check with the routed database as well (make signoff). Its bad
 # input lowers the highest routing layer to Metal4 in a copy of the
 # settings, and the routed part must then fail on the Metal5 wires.
-ROUTED_BAD_CONFIG = build/checks/routed_bad.mk
+ROUTED_BAD_CONFIG = $(CHECKS_DIR)/routed_bad.mk
+ROUTED_BAD_SED = tests/cases/routed_bad.sed
 
 check-routed:
 	FLOW_CONFIG=$(FLOW_CONFIG) ROUTED_ODB=$(FINAL_ODB) $(CHECK_FLOORPLAN)
 
 check-routed-bad:
 	@mkdir -p $(dir $(ROUTED_BAD_CONFIG))
-	sed -f tests/cases/routed_bad.sed $(FLOW_CONFIG) > $(ROUTED_BAD_CONFIG)
+	sed -f $(ROUTED_BAD_SED) $(FLOW_CONFIG) > $(ROUTED_BAD_CONFIG)
 	@if cmp -s $(FLOW_CONFIG) $(ROUTED_BAD_CONFIG); then echo "check-routed-bad: the bad settings were not made" >&2; exit 1; fi
-	@FLOW_CONFIG=$(CURDIR)/$(ROUTED_BAD_CONFIG) ROUTED_ODB=$(FINAL_ODB) $(CHECK_FLOORPLAN) > build/checks/routed_bad.log 2>&1; \
-	status=$$?; cat build/checks/routed_bad.log; \
+	@FLOW_CONFIG=$(CURDIR)/$(ROUTED_BAD_CONFIG) ROUTED_ODB=$(FINAL_ODB) $(CHECK_FLOORPLAN) > $(CHECKS_DIR)/routed_bad.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/routed_bad.log; \
 	if [ $$status -eq 0 ]; then echo "check-routed-bad: the check passed a bad input" >&2; exit 1; fi; \
-	if ! grep -q '^FAIL: signal wires lie on Metal1 to Metal4' build/checks/routed_bad.log; then \
+	if ! grep -q '^FAIL: signal wires lie on Metal1 to Metal4' $(CHECKS_DIR)/routed_bad.log; then \
 	    echo "check-routed-bad: the routed layer check did not fail" >&2; exit 1; fi; \
 	echo "check-routed-bad: the routed layer check failed on the bad input, as it must"
 

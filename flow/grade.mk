@@ -36,7 +36,8 @@ grade-128-signoff:
 # The grade's sign-off and the project's own checks on its layout, every one
 # run even after a miss. The checks read the grade's variant and constraints.
 GRADE_CHECKS = FLOW_VARIANT=$(GRADE_VARIANT) FLOW_CONFIG=$(GRADE_CONFIG) CHECKS_DIR=$(CHECKS_DIR)/$(GRADE_VARIANT) \
-    SDC_STEM=constraints/goulburn_fmt_128
+    SDC_STEM=constraints/goulburn_fmt_128 CHECK_SDC=$(CURDIR)/constraints/goulburn_fmt_128_func.sdc \
+    ROUTED_BAD_SED=tests/cases/routed_bad_128.sed
 
 signoff-128:
 	status=0; \

@@ -72,10 +72,12 @@ revb-m1-checks:
 	    SYNTH_NETLIST=$(ECO_M1_SYNTH) SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt
 
 # The floorplan check on each metal revision, with the spares that the ECO
-# used counted as used (SPARE_ECO)
+# used counted as used (SPARE_ECO). Its final database stands for the placed
+# one and is held to the record of the base's placement.
 check-routed-m1:
-	SPARE_ECO=1 FLOW_CONFIG=$(FLOW_CONFIG) PLACED_ODB=$(base_M1_RESULTS)/6_final.odb \
-	    ROUTED_ODB=$(base_M1_RESULTS)/6_final.odb $(CHECK_FLOORPLAN)
+	SPARE_ECO=1 FLOW_CONFIG=$(FLOW_CONFIG) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	    PLACED_ODB=$(base_M1_RESULTS)/6_final.odb ROUTED_ODB=$(base_M1_RESULTS)/6_final.odb \
+	    PLACE_RECORD=$(FLOW_RESULTS)/3_place.inputs $(CHECK_FLOORPLAN_TOOL)
 
 check-routed-revb-m1:
 	SPARE_ECO=1 PLACED_ODB=$(revb_M1_RESULTS)/6_final.odb ROUTED_ODB=$(revb_M1_RESULTS)/6_final.odb \

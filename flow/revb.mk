@@ -69,11 +69,13 @@ check-frozen-bad:
 # FLOORPLAN AND ROUTING
 # check_floorplan.tcl with FRAME_EDGE=south holds the frame stream to the
 # eastern 600 um of the south edge. The revision keeps the base's floorplan,
-# and its final database stands for the placed one too. The bad input is a
+# and its final database stands for the placed one too. It is held to the
+# record of the base's placement, from which it was built. The bad input is a
 # copy with one frame stream pin back on the east edge
 # (tests/cases/revb_side/make_side_case.tcl).
 CHECK_ROUTED_REVB = FLOW_CONFIG=$(FLOW_CONFIG) FRAME_EDGE=south FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
-    FLOW_SDC=$(REVB_SDC) FLOW_LIBERTY="$(FLOW_LIBERTY)" openroad -no_init -exit scripts/check_floorplan.tcl
+    PLACE_RECORD=$(FLOW_RESULTS)/3_place.inputs FLOW_SDC=$(REVB_SDC) FLOW_LIBERTY="$(FLOW_LIBERTY)" \
+    openroad -no_init -exit scripts/check_floorplan.tcl
 SIDE_BAD_DIR = $(CHECKS_DIR)/revb_side_bad
 
 check-routed-revb:

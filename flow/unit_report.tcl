@@ -25,3 +25,67 @@ foreach unit [lsort [array names unit_x]] {
         [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
 close $report
+
+# PLACEMENT INPUTS
+# The digests of the settings, constraints and RTL that this placement was
+# made from, and of its cells, go into 3_place.inputs beside the database,
+# and the floorplan check holds them against the current files. The stage
+# has erased VERILOG_FILES and SDC_FILE by now, so make reads them from the
+# settings again. A failure leaves no record, which the check reports.
+proc input_path {path} {
+    set root [pwd]/
+    if {[string first $root $path] == 0} {
+        return [string range $path [string length $root] end]
+    }
+    return $path
+}
+proc input_digest {path} {
+    if {![file isfile $path]} {
+        return missing
+    }
+    return [lindex [exec sha256sum $path] 0]
+}
+proc sdc_inputs {path} {
+    set files [list $path]
+    if {[file isfile $path]} {
+        set channel [open $path]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
+                lappend files {*}[sdc_inputs $sourced]
+            }
+        }
+        close $channel
+    }
+    return $files
+}
+
+set record_file $::env(RESULTS_DIR)/3_place.inputs
+file delete $record_file
+set query "place-inputs:\n\t@echo \$(filter-out \$(lastword \$(MAKEFILE_LIST)),\$(MAKEFILE_LIST))\n\t@echo \$(SDC_FILE)\n\t@echo \$(VERILOG_FILES)\n"
+if {[catch {
+    set named [split [exec -ignorestderr make --no-print-directory -s -f $::env(DESIGN_CONFIG) -f - place-inputs \
+        PROJECT_DIR=[pwd] << $query] "\n"]
+    lassign $named configs sdc rtl
+    set record {}
+    foreach path $configs {
+        lappend record "config [input_digest $path] [input_path $path]"
+    }
+    foreach path [lsort -unique [sdc_inputs $sdc]] {
+        lappend record "sdc [input_digest $path] [input_path $path]"
+    }
+    foreach path $rtl {
+        lappend record "rtl [input_digest $path] [input_path $path]"
+    }
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set placement [lindex [exec sha256sum << [join [lsort $cells] "\n"]] 0]
+    lappend record "placement $placement [llength $cells] cells"
+    set channel [open $record_file.part w]
+    puts $channel [join $record "\n"]
+    close $channel
+    file rename -force $record_file.part $record_file
+} message]} {
+    puts "unit_report: no record of the placement inputs: $message"
+}

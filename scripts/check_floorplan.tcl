@@ -29,14 +29,25 @@ foreach name {FLOW_CONFIG FLOORPLAN_ODB PLACED_ODB FLOW_SDC FLOW_LIBERTY} {
 }
 
 # FLOW SETTINGS
+# Read through make, so that a variant's settings file that includes the
+# base's gives the values that the flow itself sees.
+set setting_keys {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS GPL_TIMING_DRIVEN
+    SPARE_CELLS SPARE_ORIGIN SPARE_PITCH}
 set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [string map [list "\\\n" " "] [read $config]] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+set query "settings:\n"
+foreach key $setting_keys {
+    append query "\t@echo '$key=\$($key)'\n"
+}
+if {[catch {exec -ignorestderr make --no-print-directory -s -f $::env(FLOW_CONFIG) -f - settings \
+        PROJECT_DIR=[pwd] << $query} output]} {
+    fail "the settings of $::env(FLOW_CONFIG) cannot be read: $output"
+    set output ""
+}
+foreach line [split $output "\n"] {
+    if {[regexp {^(\w+)=(.*?)\s*$} $line -> key value] && $value ne ""} {
         dict set settings $key $value
     }
 }
-close $config
 proc setting {key} {
     global settings
     if {![dict exists $settings $key]} {
@@ -99,6 +110,124 @@ set core_right [$core xMax]
 set core_bottom [$core yMin]
 set core_top [$core yMax]
 set middle [expr {($core_left + $core_right) / 2}]
+
+# PLACEMENT INPUTS
+# The placement must come from the settings, constraints and RTL that are
+# judged here, by content. The flow's detail placement hook
+# (flow/unit_report.tcl) records their digests and one of the cells beside
+# 3_place.odb, and they are taken again here in the same way. PLACE_RECORD
+# names the record of the placement that a later database was made from (an
+# ECO's or a bad copy), whose cells then differ and are not compared.
+proc input_path {path} {
+    set root [pwd]/
+    if {[string first $root $path] == 0} {
+        return [string range $path [string length $root] end]
+    }
+    return $path
+}
+proc input_digest {path} {
+    if {![file isfile $path]} {
+        return missing
+    }
+    return [lindex [exec sha256sum $path] 0]
+}
+proc sdc_inputs {path} {
+    set files [list $path]
+    if {[file isfile $path]} {
+        set channel [open $path]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
+                lappend files {*}[sdc_inputs $sourced]
+            }
+        }
+        close $channel
+    }
+    return $files
+}
+# Settings are compared by content alone, since a bad input is a copy.
+proc input_table {entries} {
+    set table [dict create]
+    set configs {}
+    foreach {role digest path} $entries {
+        if {$role eq "config"} {
+            lappend configs $digest
+        } else {
+            dict set table "$role $path" $digest
+        }
+    }
+    dict set table config [lsort $configs]
+    return $table
+}
+
+if {[info exists ::env(PLACE_RECORD)]} {
+    set record_file $::env(PLACE_RECORD)
+    set own_record 0
+} else {
+    set record_file [file rootname $::env(PLACED_ODB)].inputs
+    set own_record 1
+}
+set query "place-inputs:\n\t@echo \$(filter-out \$(lastword \$(MAKEFILE_LIST)),\$(MAKEFILE_LIST))\n\t@echo \$(SDC_FILE)\n\t@echo \$(VERILOG_FILES)\n"
+set current {}
+if {[catch {
+    lassign [split [exec -ignorestderr make --no-print-directory -s -f $::env(FLOW_CONFIG) -f - place-inputs \
+        PROJECT_DIR=[pwd] << $query] "\n"] configs sdc rtl
+    foreach path $configs {
+        lappend current config [input_digest $path] [input_path $path]
+    }
+    foreach path [lsort -unique [sdc_inputs $sdc]] {
+        lappend current sdc [input_digest $path] [input_path $path]
+    }
+    foreach path $rtl {
+        lappend current rtl [input_digest $path] [input_path $path]
+    }
+} message]} {
+    fail "stale placement: the inputs that $::env(FLOW_CONFIG) names cannot be read: $message"
+    set current ""
+}
+if {![file isfile $record_file]} {
+    fail "stale placement: no record of its inputs at $record_file"
+} elseif {$current ne ""} {
+    set recorded {}
+    set recorded_cells ""
+    set channel [open $record_file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {[regexp {^placement (\S+) } $line -> digest]} {
+            set recorded_cells $digest
+        } elseif {[regexp {^(config|sdc|rtl) (\S+) (.+)$} $line -> role digest path]} {
+            lappend recorded $role $digest $path
+        } else {
+            fail "stale placement: unread line in $record_file: $line"
+        }
+    }
+    close $channel
+    set old [input_table $recorded]
+    set new [input_table $current]
+    set changed {}
+    foreach key [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+        if {![dict exists $old $key] || ![dict exists $new $key] || [dict get $old $key] ne [dict get $new $key]} {
+            lappend changed [expr {$key eq "config" ? "config [input_path $::env(FLOW_CONFIG)]" : $key}]
+        }
+    }
+    if {[llength $changed]} {
+        fail "stale placement: inputs changed since the placement recorded in $record_file: [join $changed {, }]"
+    } else {
+        pass "placement inputs ([expr {[llength $current] / 3}] files) are those recorded in $record_file"
+    }
+    if {$own_record} {
+        set cells {}
+        foreach inst [$block getInsts] {
+            lappend cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        set cells_digest [lindex [exec sha256sum << [join [lsort $cells] "\n"]] 0]
+        if {$recorded_cells ne $cells_digest} {
+            fail "stale placement: $record_file records other cells than $::env(PLACED_ODB)"
+        } else {
+            pass "the [llength $cells] cells of $::env(PLACED_ODB) are those that $record_file records"
+        }
+    } else {
+        puts "note: the cells of $::env(PLACED_ODB) are not held to the record, which is that of the placement it was made from"
+    }
+}
 
 # NET TRACING
 proc is_buffer {inst} {

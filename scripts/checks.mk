@@ -70,3 +70,15 @@ check-scan-shift-case:
 check-scan-shift-bad:
 	$(PYTHON_EXE) tests/cases/scan_shift/make_scan_case.py --cut $(CHECKS_DIR)/scan_bad
 	$(call expect_miss,scripts/scan_shift_sim.sh $(CHECKS_DIR)/scan_bad/scan_cut.v $(CHECKS_DIR)/scan_bad/scan_chains.rpt $(CHECKS_DIR)/scan_bad,$(CHECKS_DIR)/scan_bad/check.log,^FIGURE scan_shift_failed_chains 1$$)
+
+# EXTRA DRC
+# The kit's extra rule sets beside its main deck, on the final GDS of one
+# flow variant (signoff/goulburn_fmt_extra_drc.toml). It runs for hours, so
+# it stays out of make signoff and CI: make extra-drc EXTRA_DRC_VARIANT=g128
+EXTRA_DRC_VARIANT ?= base
+EXTRA_DRC_CORES ?= 2
+
+.PHONY: extra-drc
+extra-drc:
+	signoff run signoff/goulburn_fmt_extra_drc.toml -D flow=$(FLOW_WORK) -D variant=$(EXTRA_DRC_VARIANT) --only drc \
+	    -j $(EXTRA_DRC_CORES) --out build/signoff/extra_drc_$(EXTRA_DRC_VARIANT)

@@ -1,0 +1,1 @@
+s/^export PLACE_DENSITY = 0.60$/export PLACE_DENSITY = 0.62/

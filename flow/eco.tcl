@@ -238,6 +238,46 @@ if {$drive_strength} {
         }
     }
 }
+# WIDE CLOCK LEAVES (ECO_CLOCK_LEAF_SPAN, um; off by default)
+# The tree builder's leaves in the inner channel can spread their eight
+# flops over 560 um, and sign-off's clock slew limit at typical (150 ps) was
+# missed by 6 ps behind such an sg13g2_buf_4 (run 43). Each leaf buffer
+# whose sinks span more than the setting takes ECO_CLOCK_LEAF_BUFFER, ahead
+# of the hold repair that times it.
+if {[info exists ::env(ECO_CLOCK_LEAF_SPAN)] && $::env(ECO_CLOCK_LEAF_SPAN) ne ""} {
+    set leaf_master [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)]
+    set upsized 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1e3}]
+        if {$span > $::env(ECO_CLOCK_LEAF_SPAN)} {
+            $inst swapMaster $leaf_master
+            puts [format "ECO clock leaf: %s spans %.0f um, now %s" [$inst getName] $span $::env(ECO_CLOCK_LEAF_BUFFER)]
+            incr upsized
+        }
+    }
+    puts "ECO clock leaf: $upsized leaf buffers upsized"
+}
+
 repair_design -slew_margin $design_margin -cap_margin $design_margin -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose

@@ -3,16 +3,68 @@ Goulburn-FMT integration notes
 
 Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two floorplans ship, the base and revision B, which differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Each comes in two header formats: as built (format version 1), and metal revision 1 (format version 2), made from the same base layers by a metal-only ECO. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
 
-These notes describe release 1.3. It adds 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and makes metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
+These notes describe release 1.3 and the 128 MHz grade that release 1.4 adds (see Speed grades). Release 1.3 adds 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and makes metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
 
 Release 1.3 is commit a322fe8. All four levels are signed off by run 37, ``make signoff`` from a clean checkout of a322fe8 beside the working checkout, which ended with exit 0 and SIGNOFF PASS at ``goulburn_fmt``, ``goulburn_fmt_revb``, ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``. Its figures equal those of run 36 (commit 5c96a23), whose final DEFs of the base and revision B equal run 37's byte for byte. On those databases every level has setup +0.345 ns and hold +0.034 ns at worst (the base's read path and its scan input path), and no pin is over its slew or load limit. Release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
 
 Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 36's databases of the base and revision B. ``make views check-views`` built and checked the views of all four levels on run 37's databases, and their clock arrivals (1.865, 1.208 and 0.833 ns at slow, typical and fast) equal run 36's.
 
+Speed grades
+------------
+
+The 128 MHz grade (``goulburn_fmt_128``) is a new mask set for a filter bank of 2,048 MS/s, whose sample clock divided by 16 gives ``clk``. It has the base's outline, macro plan and pin plan, so a chip floorplan takes either grade without change. It ships in the base floorplan only (frame stream on the east edge), and its RTL carries metal revision 1's header change. The chip takes the level that matches its filter bank and its correlators' header format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter bank
+     - Frame stream pins
+     - Header format 1
+     - Header format 2
+   * - 1,920 MS/s (``clk`` at 120 MHz)
+     - east edge
+     - ``goulburn_fmt``
+     - ``goulburn_fmt_m1``
+   * - 1,920 MS/s (``clk`` at 120 MHz)
+     - south edge
+     - ``goulburn_fmt_revb``
+     - ``goulburn_fmt_revb_m1``
+   * - 2,048 MS/s (``clk`` at 128 MHz)
+     - east edge
+     - none
+     - ``goulburn_fmt_128``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``goulburn_fmt_m1`` (run 37)
+     - ``goulburn_fmt_128`` (run 44)
+   * - ``clk`` period in ``func``
+     - 8.3333 ns
+     - 7.8125 ns
+   * - epochs per second, epoch numbers
+     - 75,000, 0 to 74,999
+     - 80,000, 0 to 79,999
+   * - ``clk`` mean arrival, views (slow, typical, fast)
+     - 1.865, 1.208, 0.833 ns
+     - 1.843, 1.184, 0.808 ns
+   * - ``clk`` latest arrival and skew at slow, clock check
+     - 2.425 ns, 0.593 ns
+     - 2.288 ns, 0.490 ns
+   * - power in the sustained workload at typical
+     - 38.55 mW
+     - 41.18 mW
+   * - setup and hold slack at worst
+     - +0.345 ns, +0.034 ns
+     - +0.398 ns, +0.046 ns
+
+The port budgets in ns, the registers, resets and scan are the same in both grades, and the grade's views are built and checked like the others (``make views-g128 check-views-g128``). The grade's tree is its own, so a chip that takes it must balance ``clk`` to the grade's models. Its figures come from the working checkout's build (run 44). The release run of all five levels has not been made yet.
+
 Views
 -----
 
-``make views`` writes one set for each of four databases into ``build/views/base``, ``build/views/revb``, ``build/views/m1`` and ``build/views/revb_m1``, from the database's final layout in the flow's work area. ``make views REVISIONS=base`` builds the base alone. None of the views is committed. The chip takes the set of its floorplan and of the header format that its correlators read:
+``make views`` writes one set for each of five databases into ``build/views/base``, ``build/views/revb``, ``build/views/m1``, ``build/views/revb_m1`` and ``build/views/g128``, from the database's final layout in the flow's work area. ``make views REVISIONS=base`` builds the base alone. None of the views is committed. The chip takes the set of its floorplan and of the header format that its correlators read:
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +88,10 @@ Views
    * - ``revb_m1``
      - ``goulburn_fmt_revb_m1``
      - eastern 600 um of the south edge, 4.4 ns budgets
+     - 2
+   * - ``g128``
+     - ``goulburn_fmt_128``
+     - east edge, 3.2 ns budgets
      - 2
 
 A metal revision has the base layers of its start, so its cells, their places, the clock tree, the pins and the abstract's outline and obstructions are those of the base or of revision B. It differs in the wiring of the nets that its ECO touched and in the connections of the spare cells it used, and so in its netlist, its SPEF and its timing models. The layers that change are listed in the README. A chip built on the base's or revision B's base layers can take metal revision 1 by its metal masks alone.

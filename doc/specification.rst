@@ -700,3 +700,16 @@ The 128 MHz grade serves a filter bank of 2,048 MS/s, whose sample clock divided
 - The parameter leaves the netlists as they were. ``make synth`` of the parameterized RTL gives run 37's ``1_2_yosys.v`` of the base byte for byte. The synthesis of metal revision 1's patched copy gives run 37's netlist of that variant byte for byte when the copy lies at a path with the same relative name, since Yosys writes the source path into every cell's attributes.
 - The grade's RTL is a copy in ``build/grade/128``, made by ``make grade-128`` from the frozen RTL with metal revision 1's patches (``eco/m1/``) and built with ``FMT_EPOCHS_PER_SECOND=80000``.
 - ``apb_pclk`` stays at 50 MHz, 2.56 ``clk`` cycles in place of 2.4. The minimum reset lengths stay 32 ``clk`` cycles and 8 ``apb_pclk`` cycles. At 128 MHz the 32 cycles are 250 ns, which still covers the 120 ns that the APB side needs, and 8 ``apb_pclk`` cycles are 20.5 ``clk`` cycles.
+
+Constraints and implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's SDCs (``constraints/goulburn_fmt_128_*.sdc``) set the period and source the base's, so every budget, bound and exception follows from 7.8125 ns. The port budgets in ns are the base's, and the scan ports in func keep a quarter of the period. The constraints hold no multicycle path. The bridge crossing is bounded to two periods of the receiving clock (15.625 ns into ``clk``), the asynchronous resets to one period, and the chain's step between the clocks to one period of the receiving clock. Each of these arguments counts cycles of the synchronizers and handshakes, not ns, so it holds at the new period unchanged.
+
+The grade is a full implementation in the flow variant ``g128`` (``flow/config_128.mk``, ``flow/grade.mk``) in the frozen outline, macro plan and pin plan. It differs from the base in these settings:
+
+- Synthesis at 7,812 ps.
+- The 256 capture registers are placed FIRM in the two rows next to their macro, under their own ``A_DOUT`` pin, before global placement. The SRAM's read takes 6.8 ns at slow, and the base's placement left its capture registers up to 930 um from their pins (run 39).
+- Clock wires are estimated at 0.67 ohm/um, the resistance of the Metal4 and Metal5 that the trunk is routed on, and the clock gates of each corner-turn channel share one tap (run 40).
+- Global routing reduces Metal2 by 0.6, Metal3 by 0.3 and Metal5 by 0.05 (run 42).
+- The routed ECO runs twice, and clock leaves whose sinks span more than 350 um take an ``sg13g2_buf_8`` in it (run 43).

@@ -54,4 +54,4 @@ The main deck's reports hold no marker, as in run 37.
 Open
 ----
 
-When this record was written (about two hours into the run) the flat run of the extra rule sets was still running, with 4.2 GB resident, so the run had no ``drc`` verdict yet and the extra rule sets have no time and no markers. The density rules were not run (``decks.density`` is off), because the block carries no metal fill. The 128 MHz grade's GDS did not exist yet and was not judged.
+The first attempt ended without a result after about two hours, when the session that had started it stopped, and its flat run of the extra rule sets wrote no report. Both runs were then started again at the lowest priority with one thread (``EXTRA_DRC_CORES=1``): on run 37's base at 04:29 and on the 128 MHz grade's final GDS (the database of run 43's second ECO round) at 05:21. At 07:14 their KLayout processes had used 155 and 112 minutes of CPU and neither had ended, so the extra rule sets still have no time and no markers on any layout. The main deck runs after the extra run at one thread, so it has not run again either. The density rules were not run (``decks.density`` is off), because the block carries no metal fill.

@@ -37,3 +37,9 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36,routed (make signoff of all four levels from a clean checkout beside the working checkout),0.345,0,0.034,0,0,762208 (55%),clean clone of 5c96a23; SIGNOFF PASS at goulburn_fmt (29 checks) goulburn_fmt_revb goulburn_fmt_m1 and goulburn_fmt_revb_m1 (30 each); metal revisions 27 spares 0 cells changed Metal1 to Metal5 changed TopVia1 and TopMetal1 held; exit 1 after 181 minutes because check-frozen-bad's generator picked a dont_touch spare flop (fixed and re-run on its databases)
 37,routed (make signoff of all four levels from a clean checkout of a322fe8 beside the working checkout),0.345,0,0.034,0,0,762208 (55%),release run of 1.3; exit 0 after 180 minutes; SIGNOFF PASS at goulburn_fmt (29 checks) goulburn_fmt_revb goulburn_fmt_m1 and goulburn_fmt_revb_m1 (30 each); runs/signoff.csv and the final DEFs of the base and revision B equal to run 36; views of all four levels built and checked
 38,metal revision 1 by a held route (trial on run 36 databases; not signed off),,,,,,,scratch session with every other net special; neighbours on Metal1 to Metal3 freed by rounds; without RECT patches the scratch route converged in 3 rounds but sign-off found 7 Metal2 spacing faults and a short and 12 upper-metal shapes of touched nets gone; with them round 3 left 2 violations (clock net clk_gated_782_clk against a spare tie); keeping touched wiring gave 41 violations; incremental path reproduced run 37 byte for byte
+39,routed base of release 1.3 timed at the 128 MHz grade's period (no flow run),-0.176,-0.786,0.034,,,,run 37's layout and sign-off parasitics with constraints/goulburn_fmt_128_func.sdc; 15 endpoints fail at slow (14 capture registers of banks 1 and 5 up to 930 um from their A_DOUT pins and u_corner_a.word_done); every group 0.521 ns worse than at 8.3333 ns
+40,clock skew and hold-buffer cause of release 1.3 (analysis of runs 33 and 37),,,,,,,skew 0.499 to 0.593 ns from a deeper memory branch after the spares' legalization and a trunk estimate 3.6 times Metal5's resistance; 142 ECO hold buffers from corner-turn channels 2 8 and 12 of stream A split across taps 1 and 2; no fault in the base
+41,extra DRC rule sets on release 1.3's base (own configuration),,,,,,,main deck 0 markers; the extra rule sets (sg13g2_maximal.drc flat at one thread) not ended; see the record
+42,128 MHz grade to global route (scratch; capture registers at their pins),,,,196,,,placement read +0.523 ns on the capture group against -0.368 ns for run 37's placement; global route failed with 196 gcells over at the base's adjustments and 38 at Metal2 0.6 Metal3 0.4; 0 at Metal2 0.6 Metal3 0.3 Metal5 0.05 with +0.332 ns after repair
+43,128 MHz grade routed (scratch; Metal4/Metal5 clock estimate and channel taps),0.370,0,0.047,0,0,,one ECO round left -0.187 ns and one pin at 321 fF; a second round clears both; clock slew 156 ps at typical behind a 567 um leaf; skew 0.467 ns at slow; 211 tree and 51 ECO hold buffers
+44,128 MHz grade routed and signed off in the working checkout,0.398,0,0.046,0,0,757550,SIGNOFF PASS at goulburn_fmt_128 (29 checks); two ECO rounds with 4 wide clock leaves upsized; clock slew 110 ps; skew 0.490 ns and insertion 2.288 ns at slow; 41.18 mW; own checks pass and fail on their bad inputs; runs/signoff.csv row recorded

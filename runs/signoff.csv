@@ -14,6 +14,21 @@ goulburn_fmt,setup_slack_ns,0.345218
 goulburn_fmt,synth_cells,24454
 goulburn_fmt,timed_endpoints,45749
 goulburn_fmt,wire_length_um,2.44161e+06
+goulburn_fmt_128,bench_frame_cycles,1600
+goulburn_fmt_128,bench_ready_pct,60
+goulburn_fmt_128,cell_area_um2,757550
+goulburn_fmt_128,core_area_um2,2.5201e+06
+goulburn_fmt_128,die_area_um2,2.61531e+06
+goulburn_fmt_128,excepted_endpoints,15654
+goulburn_fmt_128,exceptions,14
+goulburn_fmt_128,hold_slack_ns,0.045794
+goulburn_fmt_128,max_delays_ns,163.438
+goulburn_fmt_128,period_ns,7.8125
+goulburn_fmt_128,power_mw,41.1762
+goulburn_fmt_128,setup_slack_ns,0.398312
+goulburn_fmt_128,synth_cells,24394
+goulburn_fmt_128,timed_endpoints,45744
+goulburn_fmt_128,wire_length_um,2.38022e+06
 goulburn_fmt_m1,bench_frame_cycles,1600
 goulburn_fmt_m1,bench_ready_pct,60
 goulburn_fmt_m1,cell_area_um2,762208

@@ -4,6 +4,16 @@ Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back e
 
 ![Routed layout of the base with its spare cells, run 36](runs/route_layout.png)
 
+## Release 1.4, in preparation
+
+Release 1.4 adds a 128 MHz speed grade, `goulburn_fmt_128`, for stations whose filter bank samples at 2,048 MS/s (64 MS/s a channel). It is a new mask set in the base's outline, macro plan and pin plan, with the frame stream on the east edge. Its RTL is the frozen RTL with metal revision 1's patches in a copy (`make grade-128`, `build/grade/128`) at 80,000 epochs a second, so it sends header format version 2 (`doc/specification.rst`, "128 MHz grade"). The base, revision B and both metal revisions build as in release 1.3: the epochs per second became a top-level parameter whose default keeps the 120 MHz design, and the base's synthesized netlist is unchanged byte for byte.
+
+- The grade is a full implementation in the flow variant `g128` (`flow/config_128.mk`, `flow/grade.mk`). Run 39 timed release 1.3's routed base at 7.8125 ns and found 15 endpoints failing by up to 0.176 ns, all but one in the bank read data into capture registers that the placer had left up to 930 um from their pins. The grade places those registers at their pins, and runs 40, 42 and 43 decided its clock estimate, channel taps, routing adjustments and its two-round ECO.
+- Run 44, the grade's build and sign-off in the working checkout, ended SIGNOFF PASS at `goulburn_fmt_128` (29 checks) with every own check passing and failing on its bad input, setup +0.398 ns and hold +0.046 ns. The release run of all five levels from a clean checkout (`make signoff SIGNOFF_ARGS=--record`) has not been made yet, so release 1.4 is not signed off. `runs/signoff.csv` holds the grade's row from run 44.
+- Run 40 found the cause of release 1.3's higher skew and hold-buffer count (the spares' legalization changed the tree builder's memory branch, and three corner-turn channels straddle taps 1 and 2). It is not a fault, so the released base is unchanged.
+
+![Routed layout of the 128 MHz grade, run 44](runs/g128_route_layout.png)
+
 ## Release 1.3
 
 Release 1.3 puts spare cells into the base and makes the first late change as a metal-only ECO on the routed databases of both revisions. The change, metal revision 1, adds the invalid flag in header word 5 bit 31 and raises the format version to 2 (`doc/interface.rst`), so the block now ships as four levels: the base and revision B as before (format version 1), and `goulburn_fmt_m1` and `goulburn_fmt_revb_m1`, which keep their base layers (format version 2).
@@ -73,23 +83,43 @@ The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on it
 | routing, antennas, LVS, DRC, IR drop | clean, 3% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% |
 | own checks | pass | `make m1-checks` and `check-routed-m1` pass, and every bad input fails | `make revb-m1-checks` and `check-routed-revb-m1` pass, and every bad input fails |
 
+The 128 MHz grade, from run 44 (`make grade-gds` and `make signoff-128` in the working checkout; `signoff run signoff/goulburn_fmt_128.toml --record`). Sign-off: SIGNOFF PASS (29 checks, the lock among them). The release run has not been made.
+
+| Target | Limit | `goulburn_fmt_128` | Run, check |
+|---|---|---|---|
+| frame rate and `fs_tready` in the sustained workload at 7.8125 ns | 1 frame per 1,600 cycles, 60% | 1,600 cycles, 60% | run 44 |
+| power in the sustained workload at typical | at most 60 mW | 41.18 mW (clock network 13.77, sequential 19.96, combinational 5.19, macros 2.26) | run 44 |
+| bench, mutants, coverage on the grade's copy | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12 runs; 28 of 30 and 19 of 20; 100% lines, 99.6% branches | run 44 |
+| header change and epochs per second | format version 2, 80,000 epochs | `equiv` and `rtl` against the copy's RTL pass; `make grade-128-bad` fails on the wrap without the define and on the version with the base's RTL | run 44 |
+| cells | at most 56,000 | 24,394 at synthesis, 22,904 logic cells placed (buffers and ties aside) | run 44 |
+| die area, utilization at floorplan | 2,616,000 um2; near 52% | 2,615,312 um2 (frozen outline); 51.02% | run 44, `check-routed` |
+| setup slack, every mode and corner | 0 ns or better | +0.398 ns (func slow, read mux select into `beat_data[31]`), +2.244 ns (typical), +3.040 ns (fast); shift at least +18.9 ns | run 44 |
+| hold slack, every mode and corner | 0 ns or better | +0.046 ns (fast, `pfb_a_data[0]`), +0.098 ns typical, +0.191 ns slow | run 44 |
+| clock insertion delay, `clk` | at most 2.7 ns | 2.288 ns slow, 1.442 ns typical, 0.889 ns fast | `make checks` in run 44 |
+| clock skew, `clk` | at most 0.6 ns (aim 0.5) | 0.490 ns slow, 0.313 ns typical, 0.196 ns fast | `make checks` in run 44 |
+| slew and capacitance | Liberty's and the macros' limits; clock slew 150 ps at typical | no pin over; clock slew 110.2 ps | run 44 |
+| static IR drop | 3% per rail | 0.100% on VDD (1.20 mV), 0.093% on VSS (1.12 mV) | run 44 |
+| routing, antennas, LVS, main DRC deck | clean | 0 violations, 0 antenna violations, LVS pass, no marker | run 44 |
+| spares, scan, TopMetal2, four-state | the base's plan | 660 in 44 clusters (reach 225 um), 10 chains shift, 0 shapes, pass | `make checks`, `check-routed` in run 44 |
+
 ## RTL
 
 The RTL froze at commit 0b7cc79 with `CHANNELS` = 16. Two changes have been made since. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6), because run 19's sign-off report showed the failing setup paths crossing the die twice through the header select. The register groups that load in few cycles hang on clock gates of their own (commit a1c3878), because release 1.1's power report in the sustained workload showed their clock pins taking most of the sequential power. Function, latency, credits and FIFO depth are unchanged. The outline is frozen at a die of 3,566.40 x 733.32 um and a core of 3,546.24 x 710.64 um.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/goulburn_fmt.toml` and `signoff run signoff/goulburn_fmt_revb.toml` signs a revision off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from `signoff run signoff/LEVEL.toml` signs a level off (`goulburn_fmt`, `goulburn_fmt_revb`, `goulburn_fmt_m1`, `goulburn_fmt_revb_m1` and `goulburn_fmt_128`). It also needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Use
 
-- `make test` is the test command. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then builds the metal revision's patched copy (`make eco-m1`), synthesizes it beside its bench (`signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`), runs `signoff run --early` on every level (the base and revision B on the placed database, the metal revisions on the patched synthesis), the floorplan, spare and scan check on the placed database (and on its bad settings and a bad spare placement, where it must fail), the 12-channel runs and the random-start reset runs of both RTLs, each with its bad input. `.ci/run` calls it. On this machine `.ci/run` took 15.7 minutes from a clean checkout of commit ac6c4dd with an empty HOME, at the lowest CPU priority beside the release run.
+- `make test` is the test command. For the 128 MHz grade it builds the grade's copy, runs its bench at 7.8125 ns, its 12-channel run and its bad inputs, and `signoff run --early` on its synthesis. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then builds the metal revision's patched copy (`make eco-m1`), synthesizes it beside its bench (`signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`), runs `signoff run --early` on every level (the base and revision B on the placed database, the metal revisions on the patched synthesis), the floorplan, spare and scan check on the placed database (and on its bad settings and a bad spare placement, where it must fail), the 12-channel runs and the random-start reset runs of both RTLs, each with its bad input. `.ci/run` calls it. On this machine `.ci/run` took 15.7 minutes from a clean checkout of commit ac6c4dd with an empty HOME, at the lowest CPU priority beside the release run.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model. `make eco-m1` does the same for the patched copy in `build/eco/m1`, and `make eco-m1-bad` shows its vectors failing the unpatched RTL.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`, and `make spare-image` draws the spare clusters on the placed database. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
 - `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`. `M1_ROUTE=held` routes the metal revisions by the held route of run 38, a trial that is not signed off and stops with an error on this design; `make check-splice` and `make check-splice-bad` test the splice that it uses on the base's routed database.
-- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). It runs outside CI. In run 37 it took 180 minutes at 8 threads: 81 to the base's GDS, 118 to the end of the base's sign-off and of the builds of revision B and the base's metal revision beside it, and 180 to the end of the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
+- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). The 128 MHz grade's build, sign-off and checks run in a branch of their own beside all of these from the start; that whole run has not been timed yet (the grade alone took about 100 minutes to GDS and 25 minutes of sign-off in run 44). It runs outside CI. In run 37 it took 180 minutes at 8 threads: 81 to the base's GDS, 118 to the end of the base's sign-off and of the builds of revision B and the base's metal revision beside it, and 180 to the end of the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
 - `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2) and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan and spare check on the placed and routed databases, `make revb-checks`, `make m1-checks`, `make revb-m1-checks` and the matching `check-routed-*` targets the same on the other levels, and `make check-frozen` compares every flop, clock gate and clock buffer of revision B with the base; the checks have `-bad` targets.
-- `make views` builds the hand-off views of the four levels into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
+- `make grade-128` builds the 128 MHz grade's copy with its own vectors, `make grade-128-function` runs its bench under `signoff`, and `make grade-128-bad` shows its vectors failing on a build without the grade's epoch count and on the base's header. `make grade-gds` builds the grade to GDS in the variant `g128`, `make early-128` judges its synthesis, and `make signoff-128` runs its sign-off and own checks. `make extra-drc EXTRA_DRC_VARIANT=base` (or `g128`) runs the kit's extra DRC rule sets, which take hours, outside `make signoff`.
+- `make views` builds the hand-off views of the five levels into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
 
 ## Documents
 
@@ -102,7 +132,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Known limits of the checks
 
-- DRC ran without the kit's extra rule sets and without the density rules; neither is judged.
+- DRC ran without the kit's extra rule sets and without the density rules; neither is judged by `make signoff`. The block carries no metal fill, so the kit's density rules are the chip's, judged on the chip's layout after its fill, which must cover the block's area too. The extra rule sets run as one flat single-thread KLayout run of the kit's `sg13g2_maximal.drc` (`make extra-drc`, run 41); on release 1.3's base and on the grade it had not ended when this was written.
+- A resync whose edge falls exactly on the first bank frame of epoch 40,000 (37,500 in the base) keeps the seconds count in the RTL, where the specification and the model step it (`make grade-128-half`, a listed miss in `signoff/pending`). The locked vectors hold no such edge.
+- The locked `reset_bridge` vectors expect an error on two writes that a reset races, where the interface allows either outcome. They pass on the RTL through the testbench's fixed clock phase, so a correct design could fail them. The grade's vectors are generated with the model's APB timing at the grade's clock (`--clk-ns`, `--held`), which tolerates both outcomes.
 - Two function checks stand outside `signoff`: the 12-channel run, because the mutant check builds the RTL at 16 channels whatever an extra bench defines, and the four-state check, because Verilator has two states. Six of the eight random-start reset runs also run beside it, because its bench holds twelve runs.
 - Resets shorter than their specified minimum also pass the random-start runs, so those runs do not show that the minimum lengths are needed (`doc/verification.rst`).
 - The views' timing model logs of release 1.1 reported 490 drivers without parasitics, 488 of them clock-tree dummy loads. Release 1.2's tree has no dummy loads.

@@ -39,21 +39,21 @@ module fmt_apb_bridge (
     .rst_n_out(apb_rst_n)
   );
 
-  // Each side's view of the other reset is a reset synchronizer, not a
-  // synchronized level. It drops at once when the other side enters reset, and
-  // a reset of this side alone leaves it set, so the first access after either
-  // reset ends is served normally.
+  // Each side sees the other side's synchronized reset as a level through a
+  // synchronizer that only its own reset clears. A reset view that cleared
+  // asynchronously would change in the setup window of this side's registers
+  // and of the core's clock-gate enables, and split an access between them.
   fmt_sync u_core_seen (
     .clk(apb_pclk),
-    .rst_n(rst_n),
-    .d(1'b1),
+    .rst_n(apb_rst_n),
+    .d(rst_n),
     .q(core_up)
   );
 
   fmt_sync u_apb_seen (
     .clk(clk),
-    .rst_n(apb_rst_n),
-    .d(1'b1),
+    .rst_n(rst_n),
+    .d(apb_rst_n),
     .q(apb_up)
   );
 
@@ -99,7 +99,7 @@ module fmt_apb_bridge (
   // CORE_WAIT access cycles. The view of the core reset lags its release by up
   // to about 85 ns, and the wait lets an access that starts just after rst_n
   // rises see the core come up and be served. A request in flight is
-  // abandoned at once.
+  // abandoned as soon as the core reset is seen.
   assign waiting = apb_psel & apb_penable & ~apb_pready & ~request & ~core_up;
   assign refuse = (request & ~acknowledge_seen & ~core_up) | (waiting & (wait_count == CORE_WAIT));
 

@@ -31,6 +31,7 @@ module fmt_corner_turn
 
   logic [CHANNELS-1:0]  copy;
   logic [CHANNELS-1:0]  hold_valid;
+  logic [CHANNELS-1:0]  hold_live;
   logic [HOLD_BITS-1:0] hold [CHANNELS];
   logic [CHANNELS-1:0]  grant;
   logic                 taken;
@@ -58,6 +59,8 @@ module fmt_corner_turn
     logic                 word_clk;
     logic                 hold_clk;
     logic [HOLD_BITS-1:0] hold_word;
+    logic [TAG_BITS-1:0]  hold_tag;
+    logic                 hold_buffer;
 
     // CHANNEL CLOCKS
     // Every gate is open during reset, so that its registers take their reset
@@ -151,6 +154,13 @@ module fmt_corner_turn
     end
 
     assign hold[c] = hold_word;
+
+    // A word whose buffer has been taken again since its copy is dropped at
+    // once. Left waiting, it would be written when a run of resyncs brings
+    // its tag back to the buffer.
+    assign hold_tag = hold_word[32+6+1 +: TAG_BITS];
+    assign hold_buffer = hold_word[32+6];
+    assign hold_live[c] = buffer_filling[hold_buffer] & (hold_tag == buffer_tag[TAG_BITS*hold_buffer +: TAG_BITS]);
   end
 
   // DRAIN, LOWEST CHANNEL FIRST
@@ -183,7 +193,7 @@ module fmt_corner_turn
     if (!rst_n) begin
       hold_valid <= '0;
     end else begin
-      hold_valid <= copy | (hold_valid & ~grant);
+      hold_valid <= copy | (hold_valid & ~grant & hold_live);
     end
   end
 

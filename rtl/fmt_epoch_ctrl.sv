@@ -123,6 +123,8 @@ module fmt_epoch_ctrl
   logic                  frame_first;       // the frame in progress opened an epoch
   logic                  epoch_last;
   logic                  epoch_late;
+  logic                  epoch_late_next;   // the epoch after it is late
+  logic                  resync_first;      // the resync edge fell on an epoch's first frame
   logic                  wrapped;           // the start at s3 is a wrap
   logic                  sequenced;
   logic [7:0]            sets;
@@ -295,22 +297,28 @@ module fmt_epoch_ctrl
   logic [31:0] next_seconds;
   logic [16:0] next_epoch;
   logic        next_late;
+  logic        next_late_next;
   logic        next_last;
 
   assign started = ctl_first_hi & ctl_desc_hi[DESC_COUNT];
   assign taken[0] = started & ctl_desc_hi[DESC_KEEP] & ~ctl_desc_hi[DESC_BUFFER];
   assign taken[1] = started & ctl_desc_hi[DESC_KEEP] & ctl_desc_hi[DESC_BUFFER];
-  assign step_second = wrapped | (event_resync & epoch_late);
+
+  // An edge on the first frame of an epoch abandons the epoch that would have
+  // started there, one after the last epoch started.
+  assign step_second = wrapped | (event_resync & (resync_first ? epoch_late_next : epoch_late));
 
   always_comb begin
     next_seconds = step_second ? seconds + 32'd1 : seconds;
     next_epoch = ctl_desc_hi[DESC_SECOND] ? 17'd0 : epoch + 17'd1;
     next_late = ~ctl_desc_hi[DESC_SECOND] & (epoch >= HALF_EPOCH - 17'd1);
+    next_late_next = ~ctl_desc_hi[DESC_SECOND] & (epoch >= HALF_EPOCH - 17'd2);
     next_last = ~ctl_desc_hi[DESC_SECOND] & (epoch == LAST_EPOCH - 17'd1);
     if (time_taken) begin
       next_seconds = sec_load;
       next_epoch = load_over ? LAST_EPOCH : epoch_load;
       next_late = epoch_load >= HALF_EPOCH;
+      next_late_next = epoch_load >= HALF_EPOCH - 17'd1;
       next_last = load_over;
     end
   end
@@ -332,6 +340,7 @@ module fmt_epoch_ctrl
     if (!rst_n) begin
       epoch <= 17'd0;
       epoch_late <= 1'b0;
+      epoch_late_next <= 1'b0;
       epoch_last <= 1'b0;
       seconds <= 32'd0;
       sequence_number <= 32'd0;
@@ -342,6 +351,7 @@ module fmt_epoch_ctrl
       if (started) begin
         epoch <= next_epoch;
         epoch_late <= next_late;
+        epoch_late_next <= next_late_next;
         epoch_last <= next_last;
         seconds <= next_seconds;
         sequence_number <= sequenced ? sequence_number + 32'd1 : sequence_number;
@@ -495,11 +505,13 @@ module fmt_epoch_ctrl
       time_taken <= 1'b0;
       event_missing <= 1'b0;
       event_resync <= 1'b0;
+      resync_first <= 1'b0;
       event_drop <= 1'b0;
     end else begin
       time_taken <= epoch_start & time_apply;
       event_missing <= missing;
       event_resync <= start_resync;
+      resync_first <= start_resync & frame_last;
       event_drop <= drop;
     end
   end

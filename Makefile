@@ -2,7 +2,7 @@ SHELL = /bin/bash
 SIGNOFF_CONFIG = signoff/goulburn_fmt.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all test ci function function-m1 bench-c12 bench-c12-bad bench-random bench-random-bad
+.PHONY: all test ci function function-m1 bench-c12 bench-c12-bad bench-faults bench-random bench-random-bad
 
 all: test
 
@@ -60,6 +60,7 @@ test:
 	$(MAKE) check-floorplan-stale-bad
 	$(MAKE) bench-c12
 	$(MAKE) bench-c12-bad
+	$(MAKE) bench-faults
 	$(MAKE) bench-random
 	$(MAKE) bench-random-bad
 	$(MAKE) eco-m1-c12
@@ -80,6 +81,17 @@ bench-c12-bad:
 	else \
 	    echo "bench-c12-bad: the 12-channel vectors failed on a 16-channel build, as they must"; \
 	fi
+
+# EPOCH FAULT RUNS
+# An edge on the first bank frame of the half-second epoch, and eight
+# resyncs that bring a buffer's tag back while the abandoned epoch's last
+# words wait in the corner turn, at 16 channels and at 12. The 12-channel
+# run shares the build of make bench-c12.
+bench-faults:
+	@failed=0; \
+	scripts/bench_c12.sh build/bench_faults 16 pps_half tag_reuse || failed=$$((failed + 1)); \
+	scripts/bench_c12.sh build/bench_c12 12 tag_reuse_c12 || failed=$$((failed + 1)); \
+	test $$failed -eq 0
 
 # RANDOM START RUNS
 # The bench in design.json holds twelve runs at most and ten are taken, so it

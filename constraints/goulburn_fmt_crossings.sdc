@@ -36,9 +36,9 @@ if {[info exists bridge_by_clock]} {
 # acknowledge pass through two-flop synchronizers, so these paths are
 # asynchronous. A held value is used no earlier than two periods of the
 # receiving clock after it changes, so each direction is bounded to two of
-# those periods, data path only. Each side's reset synchronizer also resets
-# the other side's view of it, a reset synchronizer of its own, whose release
-# is asynchronous there in the same way.
+# those periods, data path only. Each side's synchronized reset also reaches
+# the D input of the other side's view of it, a two-flop synchronizer, so that
+# path is asynchronous in the same way.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from $bridge_from_apb -to $bridge_into_core
 # Hold is not checked because the receiving side samples only after the handshake.
 set_false_path -hold -from $bridge_from_apb -to $bridge_into_core

@@ -115,7 +115,7 @@ Missing, extra and displaced edges
 
 - A wrap with no edge since the previous wrap or start sets ``MISSING`` in ``STATUS``, counts a missing second and sets the missing flag of the epoch that starts at the wrap. The count goes on.
 - An edge whose first bank frame is not the wrap frame is off time. It abandons the epoch in progress at that frame, which is never sent, and restarts the epochs from that frame with epoch number 0. This is a resync. It sets ``RESYNC``, counts a resync and sets the resync flag of the new epoch.
-- A resync steps the seconds count by one if the abandoned epoch number was 37,500 or more, and leaves it unchanged otherwise. The new second is then labelled by the nearest second. An edge one bank frame early (epoch 74,999 abandoned) and an edge one bank frame late (epoch 0 abandoned, after the wrap stepped the count) both give S + 1 for the second that starts at the edge.
+- A resync steps the seconds count by one if the abandoned epoch number was 37,500 or more, and leaves it unchanged otherwise. At an edge on the first bank frame of an epoch, the epoch before it is complete and sent, and the epoch that would have started there counts as the abandoned one, so an edge on the first frame of epoch 37,500 gives S + 1. The new second is then labelled by the nearest second. An edge one bank frame early (epoch 74,999 abandoned) and an edge one bank frame late (epoch 0 abandoned, after the wrap stepped the count) both give S + 1 for the second that starts at the edge.
 - A displaced edge therefore costs one abandoned epoch and puts the epochs back on the edge, and a later on-time edge changes nothing. An extra edge inside a second is a resync like any other.
 - An edge that arrives before the first bank frame after the previous edge was taken replaces it, so a frame start consumes at most one edge.
 
@@ -126,6 +126,7 @@ An epoch is abandoned at a bank-frame boundary of the input. Its last words are 
 
 - Every epoch that gets a buffer gets a 3-bit tag. The tag and buffer travel with its samples through the crossbar, the requantizer and the corner turn, and each word carries them to the write port.
 - The abandoned epoch's buffer goes from FILLING to FREE at once. A word is written only while its buffer is FILLING with the same tag, so the abandoned epoch's remaining words are discarded, and its buffer can take the restarted epoch.
+- A hold word whose buffer is no longer FILLING with its tag is dropped in the next cycle. Resyncs on eight consecutive bank frames bring a buffer's tag back, and a dropped word can then no longer be written into the new epoch's buffer.
 - The previous epoch keeps its buffer and tag, and its remaining writes complete. An edge one cycle after a wrap thus sends the finished epoch 74,999 and discards only the epoch 0 that had just begun.
 - The abandoned epoch's missing and dropped flags pass to the next epoch that is kept.
 
@@ -232,14 +233,14 @@ Registers and the bridge
 
 The register file ``fmt_regs`` is in the core domain. ``fmt_apb_bridge`` is an APB3 slave in the ``apb_pclk`` domain that passes each access to the core domain by a four-phase request and acknowledge.
 
-1. In the setup phase of an access the bridge loads the address, write data and direction into its holds. If the core domain is out of reset, it raises the request.
-2. The core side sees the request through ``fmt_sync``, carries out the access in ``fmt_regs`` in one cycle, loads the read data and error into its holds and raises the acknowledge.
+1. In the setup phase of an access the bridge loads the address, write data and direction into its holds, if the core domain is out of reset. It raises the request in the next cycle.
+2. The core side sees the request through ``fmt_sync``, carries out the access in ``fmt_regs`` in one cycle, loads the read data and error into its holds and raises the acknowledge in the next cycle.
 3. The APB side sees the acknowledge through ``fmt_sync``, raises ``apb_pready`` with the held read data and error, and lowers the request.
 4. The core side sees the request fall and lowers the acknowledge. The APB side starts no new request until it has seen the acknowledge low.
 
-The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's reset through a synchronizer. An access that finds the core domain in reset waits four cycles and then ends with ``apb_pslverr``, because the APB side's view of the core reset lags its release by up to about 85 ns, and an access in the first cycle after the release must be served. A request in flight when the core reset appears is abandoned with ``apb_pslverr`` at once. The core side drops its acknowledge and starts no access while it sees the APB domain in reset.
+The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's synchronized reset as a level through two registers on its own clock, which only its own reset clears, so the other side's reset reaches its logic at a clock edge. An access that finds the core domain in reset waits four cycles and then ends with ``apb_pslverr``, because the APB side's view of the core reset lags its release by up to about 85 ns, and an access in the first cycle after the release must be served. A request in flight when the core reset appears is abandoned with ``apb_pslverr`` as soon as the APB side sees the reset. The core side drops its acknowledge and starts no access while it sees the APB domain in reset.
 
-An access takes five or six ``apb_pclk`` cycles, seven or eight when it follows the previous one at once (its request waits for the previous acknowledge to fall), and seven when it is refused.
+The request rises a cycle after the holds load, and the acknowledge a ``clk`` cycle after the read data holds load, so a reset that cuts either load cannot hand the other side a hold that took only part of it. An access takes seven ``apb_pclk`` cycles, nine when it follows the previous one at once (its request waits for the previous acknowledge to fall), and seven when it is refused. One that starts in the first two or three ``apb_pclk`` cycles of a core reset raises its request before the reset is seen, and is then refused.
 
 Clocks, resets and modes
 ------------------------

@@ -244,6 +244,33 @@ The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/
    * - ``c12_split``
      - 9,570
      - The first edge on a phase-8 beat, so that every epoch starts at the bank frame in lane 4 of a beat. The time 74,998 is loaded. A full threshold set is applied at the start of epoch 74,999 and another at the wrap, so channels 8 to 11 in lanes 0 to 3 of each start beat keep the old set. On-time edges at the wrap and, after 74,999 of the next second is loaded, at a second wrap. Every count of both streams is read between two reads of ``COUNT_SECOND`` after each wrap, so both seconds start and end in lane 4.
+   * - ``tag_reuse_c12``
+     - 8,106
+     - The runs of ``tag_reuse`` below at 12 channels: an epoch of 64 bank frames that starts in lane 4, then eight edges on the next bank frames, and an epoch of 16 bank frames that starts in lane 0, then sixteen edges. Each last restart runs its whole epoch, which must arrive with its own codes.
+
+Resync runs
+~~~~~~~~~~~
+
+Two runs at 16 channels hold edges at the places where the epoch controller and the corner turn once failed. The bench in ``design.json`` is full, so ``signoff`` runs them as an ``[[extra_bench]]`` of the same testbench at every level, and they count for coverage and mutants. ``make bench-faults`` runs them in CI too, and with them ``tag_reuse_c12`` on the 12-channel build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Stimulus and checks
+   * - ``pps_half``
+     - 12,490
+     - Epoch 37,498 of second S is loaded and runs with epoch 37,499. An edge rises with the phase-0 beat that carries channel 0 of the first bank frame of epoch 37,500, so the epoch before it is sent and the restarted epoch 0 and epoch 1 carry S + 1. After a load of epoch 37,498 of S + 5, an edge on the first bank frame of epoch 37,499 must keep S + 5. ``SECONDS``, ``EPOCH`` and ``SEQUENCE`` are read after each edge.
+   * - ``tag_reuse``
+     - 8,186
+     - An epoch runs 64 bank frames in a free buffer while the other buffer drains, so word 3 of every channel completes in its last frame. ``tim_pps`` then rises at each of the next eight bank frames (high with each phase-0 beat, low with each phase-8 beat), so the first epoch and seven restarts are abandoned and the eighth restart takes the buffer with the first epoch's tag. It runs its 800 bank frames, and its frame must carry its own codes in every beat. The same follows in the other buffer. ``STATUS``, both event registers, ``SEQUENCE`` and ``EPOCH`` are read after each burst.
+
+Before the mend of the epoch controller, ``pps_half`` failed on the seconds field (``frame 2 (must) beat 0: expected 0 00000000d0b8adcb, received 0 00000000d0b8adca``) and on the ``SECONDS`` reads. Before the mend of the corner turn, ``tag_reuse`` failed on beat 24 of stream A channels 14 and 15 and of stream B channels 14 and 15 (``frame 10 (must) beat 378: expected 0 25efc166ddb66f93, received 0 177d5147ddb66f93``), which carried the previous frame's word from the same buffer. Runs of 6, 7, 9 and 16 edges passed on the old RTL. ``signoff``'s fault check puts each fault back as a patch (``tests/cases/faults/``) and requires the run to fail, so both runs are seen to fail in every whole sign-off of the base.
+
+``tag_reuse_c12`` passes on the old RTL too, and no 12-channel input can fail there. Each edge needs a cycle with ``tim_pps`` low before it, so eight takes need at least 14 cycles at any channel count, while 12 hold words leave the corner turn within 12 cycles of their copy. The run checks only that the mend keeps the restarts' own words at 12 channels.
+
+The bridge's reset views cannot be judged by a two-state simulation, which has no setup window. ``signoff``'s crossing check judges them instead. Each domain's synchronized reset (``u_core_reset.held``, ``u_apb_bridge.u_apb_reset.held``) is listed as a synchroniser crossing, so it may reach the other domain only at the D input of a two-flop chain. On the synthesized RTL before the mend the check failed with four unlisted crossings, from each ``held`` into the reset pins of ``u_apb_bridge.u_apb_seen.q`` and ``u_apb_bridge.u_core_seen.q``, and the same netlist passed under the former entry, which allowed each reset to clear the other side's view. The fault check puts the old views back (``tests/cases/faults/reset_views.patch``), synthesizes, and requires the crossing check to fail.
 
 What is covered
 ---------------
@@ -497,9 +524,9 @@ The model takes the epochs per second as a figure (``GoulburnFmtModel(epochs_per
 
 The bench's APB clock stays at 20 ns, so at the grade's clock an ``apb_pclk`` cycle is 2.56 ``clk`` cycles. The model's APB timing counts ``clk`` cycles that were set at 120 MHz, so ``--clk-ns`` scales its upper bounds and its ``apb_pclk`` period, and the generator's waits after an APB reset (22 and 52 cycles) become 24 and 56. Without them, ``reset_apb`` and ``random_core_first`` were refused by the model, since their first access after the reset would have been due before its release.
 
-With ``--held``, an access that falls due while an APB reset is armed or asserted starts in the model at the first ``apb_pclk`` edge after the release, as the bench starts it. Without it the model takes the access as started when it was due. In ``reset_bridge``, with both resets 0 to 2 cycles into a write, the write then starts in the last four ``apb_pclk`` cycles of the core reset, where the interface lets it be served. At 7.8125 ns the RTL served two of them, and the run failed on the read of ``USER`` after each (expected 00000000, received 6172ee3b and 85f15d25). With ``--held`` the model allows either outcome, and the generator makes that read tolerant, so it checks only the bits in which the written value and zero agree. The base's vectors were made without ``--held``. They expect ``apb_pslverr`` for these writes, which passes at 8.333 ns only with the bench's phase between the clocks.
+With ``--held``, an access that falls due while an APB reset is armed or asserted starts in the model at the first ``apb_pclk`` edge after the release, as the bench starts it. Without it the model takes the access as started when it was due. In ``reset_bridge``, with both resets 0 to 2 cycles into a write, the write then starts in the last four ``apb_pclk`` cycles of the core reset, where the interface lets it be served. At 7.8125 ns the RTL served two of them, and the run failed on the read of ``USER`` after each (expected 00000000, received 6172ee3b and 85f15d25). With ``--held`` the model allows either outcome, and the generator makes that read tolerant, so it checks only the bits in which the written value and zero agree. ``make cases`` passes ``--held`` too, so the base's three reads of ``USER`` after such a write (cycles 13324, 13419 and 13515 of ``reset_bridge``) accept either outcome.
 
-``--resync-edges`` adds to ``pps_displaced`` two resyncs, one bank frame into epoch 39,999 (the second is kept) and one bank frame into epoch 40,000 (the second steps), each after a load of epoch 39,999. It also makes the case ``pps_half``, with edges on the starts of epochs 39,999 and 40,000. The base's vectors have no resync at the half second.
+``--resync-edges`` adds to ``pps_displaced`` two resyncs, one bank frame into epoch 39,999 (the second is kept) and one bank frame into epoch 40,000 (the second steps), each after a load of epoch 39,999. ``pps_half`` puts its edges on the first bank frames of epochs 40,000 and 39,999 in the copy, and of 37,500 and 37,499 in the base.
 
 Against metal revision 1's vectors, which are those of run 37, ``pins.txt`` is the same in every case but ``pps_displaced``, which is longer, and ``random_core_first``, whose bank starts two cycles later. The frames and operations differ only in the loaded epoch numbers and the headers that carry them, the APB waits and tolerant reads above, and the added resyncs.
 
@@ -523,8 +550,6 @@ Run on this RTL with the commands below. The times are those of this machine at 
      - ``c12_split`` passes on the copy built at 12 channels with the define (22 s)
    * - ``make grade-128-bad``
      - every bad input fails on its expected line (87 s)
-   * - ``make grade-128-half``, not in CI
-     - fails, see below
 
 ``make grade-128-bad`` passes only when each run below ends ``BENCH FAIL`` on the expected line:
 
@@ -550,5 +575,4 @@ Run on this RTL with the commands below. The times are those of this machine at 
 Listed misses
 ~~~~~~~~~~~~~
 
-- ``pps_half`` fails on the RTL at its edge on the start of epoch 40,000 (``make grade-128-half``, row ``grade-128-half`` in ``signoff/pending``). The model steps the second there, because it takes the epoch that the edge displaces (40,000) as the abandoned one. The RTL keeps it, because it looks at the epoch that has just finished (39,999). The miss is ``SECONDS`` d0b8adcb where d0b8adcc is expected, and the header of the next frame. The specification's rule names the abandoned epoch, and at an epoch boundary none is abandoned, so it does not decide the case. The base behaves the same at 37,500: the same case generated at 75,000 epochs fails on the base's RTL in the same way. The run stays out of CI and out of the bench's twelve runs until the case is decided.
 - The grade's netlist, gate-level runs and power have not been run here. The flow of the grade is set up separately.

@@ -49,7 +49,7 @@ $(ECO_M1_DONE): $(ECO_M1_INPUTS)
 	done
 
 	$(MODEL_PYTHON) $(ECO_M1_DIR)/model/selftest.py
-	$(MODEL_PYTHON) $(ECO_M1_DIR)/model/gen_cases.py --check --channels $(CASE_CHANNELS) --out $(ECO_M1_DIR)/tests/cases
+	$(MODEL_PYTHON) $(ECO_M1_DIR)/model/gen_cases.py --check --held --channels $(CASE_CHANNELS) --out $(ECO_M1_DIR)/tests/cases
 	@python3 -c "$(ECO_M1_DESIGN)" $(ECO_M1_DIR) design.json > $(ECO_M1_DIR)/design.json.new
 	mv $(ECO_M1_DIR)/design.json.new $(ECO_M1_DIR)/design.json
 

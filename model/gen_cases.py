@@ -26,15 +26,14 @@ MASK = 0xFFFFFFFF
 COUNT_STAGES = (1, 8, 15)
 WINDOW_STAGES = (2, 9, 14)
 RUNS = ['sustained', 'phases', 'pps_missing', 'pps_displaced', 'beat_faults', 'drop', 'reset_core', 'reset_apb',
-        'reset_bridge', 'apb', 'random_together', 'random_apb_first', 'random_core_first']
+        'reset_bridge', 'apb', 'random_together', 'random_apb_first', 'random_core_first', 'pps_half', 'tag_reuse']
 CORE_RESET_MIN = 32
 APB_RESET_MIN = 8
 APB_RESET_END = 22      # first apb_pclk cycle after a minimum APB reset, in clk cycles from its CYCLE
 # Runs made for a random start state: the core reset and the APB reset of
 # minimum length at these cycles, in place of the usual resets from cycle 0.
 START_RESETS = {'random_together': (0, 0), 'random_apb_first': (30, 0), 'random_core_first': (0, 40)}
-SIZED_RUNS = {'c12_split': 12}  # runs of a build with a channel count of their own
-RESYNC_RUNS = ['pps_half']      # made only with --resync-edges
+SIZED_RUNS = {'c12_split': 12, 'tag_reuse_c12': 12}  # runs of a build with a channel count of their own
 
 
 def thresh_addr(stream, channel):
@@ -596,25 +595,101 @@ def run_pps_half(case):
     case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_TIME_LOAD)
     edge = case.apb_cursor + 60
     case.pulse(edge, note='first edge')
-    case.send(edge + 3 * 1600)
+    case.send(edge + 8)
     first = case.frame_at(edge)
 
-    # edges on the starts of the epochs on either side of the half second
-    # Nothing is abandoned at an epoch boundary, and the second steps when the epoch that the edge
-    # displaces is the half second or later.
-    for second, number in ((0, half - 1), (1, half)):
-        if second:
-            case.load_time(seconds + second, half - 1, case.frames[first] + 200,
-                           f'next start takes {half - 1} of S+{second}')
-        epochs = 1 + number - (half - 1)
-        case.send(case.frames[first] + (epochs + 2) * 1600)
-        first += epochs * FRAMES_PER_EPOCH
-        case.pulse(case.frames[first], note=f'on the start of epoch {number}')
-        case.read_time(case.frames[first], f'edge on the start of epoch {number}')
-    case.send(case.frames[first] + 2 * 1600)
-    end = case.epoch_frame(first, 1)
+    # edge on the first bank frame of the half-second epoch
+    # The edge displaces the epoch that would start at its frame, so the second steps.
+    first += 2 * FRAMES_PER_EPOCH
+    case.send_frames(first + 2 * FRAMES_PER_EPOCH + 1)
+    case.pulse(case.frames[first], note=f'on the first bank frame of epoch {half}')
+    case.read_time(case.frames[first], f'edge on the first bank frame of epoch {half}, epoch 0 of S+1')
+    case.read(ADDR_SECONDS, at=case.epoch_frame(first, 1) + 100, comment='epoch 1 of S+1')
+    case.read(ADDR_EPOCH)
+    case.load_time(seconds + 5, half - 2, case.epoch_frame(first, 1) + 200, f'next start takes {half - 2} of S+5')
+
+    # edge on the first bank frame of the epoch before it: the second is kept
+    first += 3 * FRAMES_PER_EPOCH
+    case.send_frames(first + 2 * FRAMES_PER_EPOCH + 1)
+    case.pulse(case.frames[first], note=f'on the first bank frame of epoch {half - 1}')
+    case.read_time(case.frames[first], f'edge on the first bank frame of epoch {half - 1}, epoch 0 of S+5')
+    case.read(ADDR_SECONDS, at=case.epoch_frame(first, 1) + 100, comment='epoch 1 of S+5')
+    case.read(ADDR_EPOCH)
+    case.read(ADDR_SEQUENCE)
+    end = case.epoch_frame(first, 2)
     case.stop_bank(end)
     return end + TAIL
+
+
+def resync_burst(case, held, frames, edges):
+    # The epoch that starts at bank frame held runs its frames, then an edge
+    # rises for each of the next bank frames. An edge rises in the cycle of
+    # its frame's channel 0 sample, or earlier when the frame before starts
+    # in the cycle before (at 12 channels), so that every edge follows a low
+    # cycle and still picks its own frame.
+    targets = list(range(held + frames, held + frames + edges))
+    case.send_frames(targets[-1] + 2)
+    cycles = []
+    for index in reversed(targets):
+        cycle = case.frames[index] if not cycles else min(case.frames[index], cycles[-1] - 2)
+        if cycle <= case.frames[index - 1]:
+            raise ValueError(f'{case.name}: no edge cycle for bank frame {index}')
+        cycles.append(cycle)
+    for number, cycle in enumerate(reversed(cycles)):
+        case.pulse(cycle, length=1, note=f'edge {number + 1} of {edges} after {frames} bank frames')
+        if case.frame_at(cycle) != targets[number]:
+            raise ValueError(f'{case.name}: edge at {cycle} misses bank frame {targets[number]}')
+    return targets[-1]
+
+
+def tag_reuse_epoch(case, held, frames, edges, label):
+    last = resync_burst(case, held, frames, edges)
+    begin = case.frames[last]
+    case.read(ADDR_STATUS, at=begin + 60, comment=f'{label}: {edges} resyncs, the last restart runs its epoch')
+    case.read(ADDR_EVENTS0)
+    case.read(ADDR_EVENTS1)
+    case.read(ADDR_SEQUENCE)
+    case.read(ADDR_EPOCH)
+    case.write(ADDR_STATUS, 0xF)
+    case.send_frames(last + FRAMES_PER_EPOCH + 1)
+    return last + FRAMES_PER_EPOCH
+
+
+# frames of the held epoch and edges after it, for each buffer in turn
+TAG_REUSE_BURSTS = {'tag_reuse': [(64, 8), (64, 8)], 'tag_reuse_c12': [(64, 8), (16, 16)]}
+
+
+def run_tag_reuse(case):
+    rng = case.rng
+    case.start_bank(16)
+    case.send(800)
+    case.write(ADDR_STATION, rng.getrandbits(32), comment='two epochs, so that each buffer holds an old frame')
+    case.write(ADDR_USER, rng.getrandbits(32))
+    case.thresholds(case.random_thresholds(8))
+    enable = case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT)
+    edge = case.beat_with_phase(enable + 100, 8)
+    case.pulse(edge, note='first edge on a phase-8 beat')
+    case.send(edge + 8)
+    first = case.frame_at(edge)
+
+    # Epoch 2 takes buffer 0 while buffer 1 drains, and the epoch after the
+    # last restart takes buffer 1 while buffer 0 drains. Each runs until a
+    # word of every channel completes in its last bank frame. The resyncs
+    # that follow give its buffer to every restart, and the eighth brings
+    # the buffer's tag back while the last of those words wait to be
+    # written. At 12 channels the hold words are gone before the tag comes
+    # back, so that run checks only that the restarts keep their own words.
+    held = first + 2 * FRAMES_PER_EPOCH
+    for frames, edges in TAG_REUSE_BURSTS[case.name]:
+        held = tag_reuse_epoch(case, held, frames, edges, f'{frames} bank frames')
+    end = case.frames[held]
+    case.read(ADDR_SEQUENCE, at=end - 200, comment='before the last epoch ends')
+    case.read(ADDR_EVENTS1)
+    case.stop_bank(end)
+    return end + TAIL
+
+
+run_tag_reuse_c12 = run_tag_reuse
 
 
 def run_beat_faults(case):
@@ -1053,7 +1128,7 @@ def main():
     figures = dict(epochs_per_second=args.epochs_per_second, held=args.held,
                    pclk=model.PCLK if args.clk_ns is None else model.APB_PERIOD_NS / args.clk_ns)
     failed = False
-    for name in args.only or RUNS + list(SIZED_RUNS) + (RESYNC_RUNS if args.resync_edges else []):
+    for name in args.only or RUNS + list(SIZED_RUNS):
         begin = time.time()
         channels = SIZED_RUNS.get(name, args.channels)
         case = Case(name, channels, figures, args.resync_edges)

@@ -8,4 +8,4 @@ model:
 	$(MODEL_PYTHON) $(MODEL_DIR)/selftest.py
 
 cases:
-	$(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --check --channels $(CASE_CHANNELS) --out $(MODEL_DIR)/../tests/cases
+	$(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --check --held --channels $(CASE_CHANNELS) --out $(MODEL_DIR)/../tests/cases

@@ -81,6 +81,7 @@ module fmt_apb_bridge (
   localparam logic [2:0] CORE_WAIT = 3'd4;
 
   logic        start;
+  logic        loaded;                          // holds loaded in the previous cycle
   logic        done;
   logic        waiting;
   logic        refuse;
@@ -91,8 +92,10 @@ module fmt_apb_bridge (
   logic [31:0] rdata_hold;
   logic        error_hold;
 
-  // A new request waits until the previous acknowledge has been seen low.
-  assign start = apb_psel & ~apb_pready & ~request & ~acknowledge_seen & core_up;
+  // A new request waits until the previous acknowledge has been seen low. It
+  // rises a cycle after the holds load, so an APB reset that cuts the load
+  // cannot leave a request under holds that took only part of it.
+  assign start = apb_psel & ~apb_pready & ~loaded & ~request & ~acknowledge_seen & core_up;
   assign done = request & acknowledge_seen;
 
   // An access that finds the core domain in reset is refused only after
@@ -105,13 +108,15 @@ module fmt_apb_bridge (
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
+      loaded <= 1'b0;
       request <= 1'b0;
       wait_count <= '0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      request <= start | (request & ~acknowledge_seen & core_up);
+      loaded <= start;
+      request <= loaded | (request & ~acknowledge_seen & core_up);
       wait_count <= waiting ? wait_count + 3'd1 : 3'd0;
       apb_pready <= done | refuse;
       apb_pslverr <= (done & error_hold) | refuse;
@@ -129,20 +134,24 @@ module fmt_apb_bridge (
   end
 
   // CORE SIDE
-  // The acknowledge follows the request one cycle late, so the access is the
-  // one cycle in which the request is seen and not yet acknowledged. No access
-  // starts while the APB side is seen in reset, because the holds may change
-  // then under a request that is still in the synchronizer.
-  assign req_valid = request_seen & apb_up & ~acknowledge;
+  // The access is the one cycle in which the request is seen and not yet
+  // accepted. The acknowledge rises a cycle after the response holds load, so
+  // a core reset that cuts the load cannot acknowledge holds that took only
+  // part of it. No access starts while the APB side is seen in reset.
+  logic accepted;
+
+  assign req_valid = request_seen & apb_up & ~accepted;
   assign req_write = write_hold;
   assign req_addr = addr_hold;
   assign req_wdata = wdata_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accepted <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen & apb_up;
+      accepted <= request_seen & apb_up;
+      acknowledge <= accepted;
     end
   end
 

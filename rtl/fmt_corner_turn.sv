@@ -155,9 +155,9 @@ module fmt_corner_turn
 
     assign hold[c] = hold_word;
 
-    // A word whose buffer has been taken again since its copy is dropped at
-    // once. Left waiting, it would be written when a run of resyncs brings
-    // its tag back to the buffer.
+    // A word whose buffer is no longer FILLING with its tag is cleared at the
+    // next edge. It can still win that cycle's grant, but is not written. Left
+    // waiting, it would be written when a run of resyncs brings its tag back.
     assign hold_tag = hold_word[32+6+1 +: TAG_BITS];
     assign hold_buffer = hold_word[32+6];
     assign hold_live[c] = buffer_filling[hold_buffer] & (hold_tag == buffer_tag[TAG_BITS*hold_buffer +: TAG_BITS]);

@@ -123,7 +123,7 @@ module fmt_epoch_ctrl
   logic                  frame_first;       // the frame in progress opened an epoch
   logic                  epoch_last;
   logic                  epoch_late;
-  logic                  epoch_late_next;   // the epoch after it is late
+  logic                  epoch_late_next;   // the epoch after the last one started is late
   logic                  resync_first;      // the resync edge fell on an epoch's first frame
   logic                  wrapped;           // the start at s3 is a wrap
   logic                  sequenced;

@@ -51,13 +51,13 @@ reason = "held for the whole access and read only after the synchronized request
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through fmt_reset_sync; each side sees the other's reset through a reset synchronizer"
+reason = "asserted asynchronously and released through fmt_reset_sync on its own clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.held", "u_apb_bridge.u_apb_reset.held"]
 modes = ["func"]
-reason = "each domain's synchronized reset clears the other side's reset view (fmt_sync with D tied high), which releases through its own two flops"
+reason = "each domain's synchronized reset reaches the other domain only at the D input of that domain's view of it, a two-flop fmt_sync that only its own reset clears"
 
 [[crossing]]
 scheme = "other"

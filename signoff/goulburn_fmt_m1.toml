@@ -29,6 +29,15 @@ except = ["spare_*", "u_frame_packer.header_beat[24]*", "u_frame_packer.header_b
           "u_frame_packer.header_beat[63]*", "u_apb_bridge.rdata_hold[8]*", "u_apb_bridge.rdata_hold[9]*"]
 reason = "metal revision 1 changes header word 5 bit 31 and the format version in the metal layers alone"
 
+# RESYNC RUNS
+# The design's bench holds twelve runs, so the edge on the half second's
+# first frame and the run of eight resyncs are a second bench of the same
+# testbench.
+[[extra_bench]]
+top = "goulburn_fmt_tb"
+files = ["build/eco/m1/tb/goulburn_fmt_tb.sv"]
+plusargs = ["+test=pps_half", "+test=tag_reuse"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -30,6 +30,15 @@ keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 except = ["fs_*"]
 reason = "revision B moves the frame stream to the eastern 600 um of the south edge"
 
+# RESYNC RUNS
+# The design's bench holds twelve runs, so the edge on the half second's
+# first frame and the run of eight resyncs are a second bench of the same
+# testbench.
+[[extra_bench]]
+top = "goulburn_fmt_tb"
+files = ["tb/goulburn_fmt_tb.sv"]
+plusargs = ["+test=pps_half", "+test=tag_reuse"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -124,6 +124,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+# The inner channel needed 18 extra rounds at Metal2 0.65, Metal3 0.5 and
+# Metal5 0.15, and overflowed by 114 gcells once the corner turns took their
+# hold-word checks. These routed the 128 MHz grade, whose channel is fuller,
+# with no overflow (run 42).
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.3 Metal5 0.05
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl

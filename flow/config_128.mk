@@ -24,9 +24,3 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/grade/macro_place.tcl
 export CLOCK_WIRE_RC = 0.67E-03 1.44812E-04
 export CLOCK_CHANNEL_TAPS = 1
 
-# ROUTING
-# With the capture registers at their pins, the middle of the inner channel
-# overflowed at the base's adjustments (196 gcells over after 120 rounds),
-# and at Metal2 0.6 and Metal3 0.4 still by 38, mostly on Metal5. These
-# leave no overflow after 10 rounds.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.3 Metal5 0.05

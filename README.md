@@ -104,7 +104,7 @@ The 128 MHz grade, from run 44 (`make grade-gds` and `make signoff-128` in the w
 
 ## RTL
 
-The RTL froze at commit 0b7cc79 with `CHANNELS` = 16. Two changes have been made since. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6), because run 19's sign-off report showed the failing setup paths crossing the die twice through the header select. The register groups that load in few cycles hang on clock gates of their own (commit a1c3878), because release 1.1's power report in the sustained workload showed their clock pins taking most of the sequential power. Function, latency, credits and FIFO depth are unchanged. The outline is frozen at a die of 3,566.40 x 733.32 um and a core of 3,546.24 x 710.64 um.
+The RTL froze at commit 0b7cc79 with `CHANNELS` = 16. Three changes have been made since. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6), because run 19's sign-off report showed the failing setup paths crossing the die twice through the header select. The register groups that load in few cycles hang on clock gates of their own (commit a1c3878), because release 1.1's power report in the sustained workload showed their clock pins taking most of the sequential power. Three faults were mended in release 1.4 (commits 1e9117d and 7fa6523, `runs/45_rtl_mend.rst`): a resync on the first bank frame of epoch 37,500 now steps the seconds count, a corner-turn hold word whose buffer has been taken again is dropped before eight resyncs can bring its tag back, and each side of the APB bridge sees the other side's reset through a synchronizer of its level, with the request and the acknowledge a cycle behind their holds. An APB access now takes 7 `apb_pclk` cycles (9 right after the previous one). Frame latency, credits and FIFO depth are unchanged. The outline is frozen at a die of 3,566.40 x 733.32 um and a core of 3,546.24 x 710.64 um.
 
 ## Tools
 
@@ -112,7 +112,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Use
 
-- `make test` is the test command. For the 128 MHz grade it builds the grade's copy, runs its bench at 7.8125 ns, its 12-channel run and its bad inputs, and `signoff run --early` on its synthesis. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then builds the metal revision's patched copy (`make eco-m1`), synthesizes it beside its bench (`signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`), runs `signoff run --early` on every level (the base and revision B on the placed database, the metal revisions on the patched synthesis), the floorplan, spare and scan check on the placed database (and on its bad settings and a bad spare placement, where it must fail), the 12-channel runs and the random-start reset runs of both RTLs, each with its bad input. `.ci/run` calls it. On this machine `.ci/run` took 15.7 minutes from a clean checkout of commit ac6c4dd with an empty HOME, at the lowest CPU priority beside the release run.
+- `make test` is the test command. For the 128 MHz grade it builds the grade's copy, runs its bench at 7.8125 ns, its 12-channel run and its bad inputs, and `signoff run --early` on its synthesis. It runs `signoff run signoff/goulburn_fmt.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement, then builds the metal revision's patched copy (`make eco-m1`), synthesizes it beside its bench (`signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`), runs `signoff run --early` on every level (the base and revision B on the placed database, the metal revisions on the patched synthesis), the floorplan, spare and scan check on the placed database (and on its bad settings and a bad spare placement, where it must fail), the 12-channel runs and the random-start reset runs of both RTLs, each with its bad input, and the resync runs (`make bench-faults`: `pps_half` and `tag_reuse` at 16 channels, `tag_reuse_c12` at 12). `.ci/run` calls it. On this machine `.ci/run` took 15.7 minutes from a clean checkout of commit ac6c4dd with an empty HOME, at the lowest CPU priority beside the release run.
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model. `make eco-m1` does the same for the patched copy in `build/eco/m1`, and `make eco-m1-bad` shows its vectors failing the unpatched RTL.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`, and `make spare-image` draws the spare clusters on the placed database. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
 - `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`. `M1_ROUTE=held` routes the metal revisions by the held route of run 38, a trial that is not signed off and stops with an error on this design; `make check-splice` and `make check-splice-bad` test the splice that it uses on the base's routed database.
@@ -133,8 +133,8 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 ## Known limits of the checks
 
 - DRC ran without the kit's extra rule sets and without the density rules; neither is judged by `make signoff`. The block carries no metal fill, so the kit's density rules are the chip's, judged on the chip's layout after its fill, which must cover the block's area too. The extra rule sets run as one flat single-thread KLayout run of the kit's `sg13g2_maximal.drc` (`make extra-drc`, run 41); on release 1.3's base and on the grade it had not ended when this was written.
-- A resync whose edge falls exactly on the first bank frame of epoch 40,000 (37,500 in the base) keeps the seconds count in the RTL, where the specification and the model step it (`make grade-128-half`, a listed miss in `signoff/pending`). The locked vectors hold no such edge.
-- The locked `reset_bridge` vectors expect an error on two writes that a reset races, where the interface allows either outcome. They pass on the RTL through the testbench's fixed clock phase, so a correct design could fail them. The grade's vectors are generated with the model's APB timing at the grade's clock (`--clk-ns`, `--held`), which tolerates both outcomes.
+- `tag_reuse_c12` cannot fail on the RTL before its mend. An edge needs a low cycle before it, so eight buffer takes need 14 cycles, and at 12 channels the hold words leave within 12 cycles. It only shows that the mend keeps the restarts' own words at 12 channels.
+- The bridge's reset views cannot be shown by a two-state simulation. They are judged by `signoff`'s crossing check, and no run places a reset assertion in the setup window of a handshake edge.
 - Two function checks stand outside `signoff`: the 12-channel run, because the mutant check builds the RTL at 16 channels whatever an extra bench defines, and the four-state check, because Verilator has two states. Six of the eight random-start reset runs also run beside it, because its bench holds twelve runs.
 - Resets shorter than their specified minimum also pass the random-start runs, so those runs do not show that the minimum lengths are needed (`doc/verification.rst`).
 - The views' timing model logs of release 1.1 reported 490 drivers without parasitics, 488 of them clock-tree dummy loads. Release 1.2's tree has no dummy loads.

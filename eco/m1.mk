@@ -93,20 +93,22 @@ define eco_m1_bench
 endef
 
 # 12-CHANNEL RUN
-# The copy's c12_split vectors on the copy's RTL built at 12 channels, as
-# make bench-c12 runs the base's.
+# The copy's c12_split and tag_reuse_c12 vectors on the copy's RTL built at
+# 12 channels, as make bench-c12 and bench-faults run the base's.
 ECO_M1_C12 = build/eco/m1_c12
 
 eco-m1-c12: $(ECO_M1_DONE)
 	$(call eco_m1_bench,$(ECO_M1_C12),$(ECO_M1_RTL),-DFMT_CHANNELS=12)
-	@timeout 120 $(ECO_M1_C12)/obj/Vgoulburn_fmt_tb +test=c12_split +period_ns=8.3333 > $(ECO_M1_C12)/run.log 2>&1; \
-	grep -E '^(ERROR|SUMMARY|BENCH)' $(ECO_M1_C12)/run.log | head -12; \
-	if [ "$$(grep -v '^- ' $(ECO_M1_C12)/run.log | tail -1)" = "BENCH PASS" ] && \
-	        ! grep -q "BENCH FAIL" $(ECO_M1_C12)/run.log; then \
-	    echo "eco-m1-c12: c12_split passed"; \
-	else \
-	    echo "eco-m1-c12: c12_split failed, see $(ECO_M1_C12)/run.log" >&2; exit 1; \
-	fi
+	@failed=0; for test in c12_split tag_reuse_c12; do \
+	    timeout 120 $(ECO_M1_C12)/obj/Vgoulburn_fmt_tb +test=$$test +period_ns=8.3333 > $(ECO_M1_C12)/$$test.log 2>&1; \
+	    grep -E '^(ERROR|SUMMARY|BENCH)' $(ECO_M1_C12)/$$test.log | head -12; \
+	    if [ "$$(grep -v '^- ' $(ECO_M1_C12)/$$test.log | tail -1)" = "BENCH PASS" ] && \
+	            ! grep -q "BENCH FAIL" $(ECO_M1_C12)/$$test.log; then \
+	        echo "eco-m1-c12: $$test passed"; \
+	    else \
+	        echo "eco-m1-c12: $$test failed, see $(ECO_M1_C12)/$$test.log" >&2; failed=1; \
+	    fi; \
+	done; exit $$failed
 
 # BAD INPUTS
 # The copy's testbench and vectors on two designs that lack part of the

@@ -91,21 +91,22 @@ define grade_128_bench
 endef
 
 # 12-CHANNEL RUN
-# The copy's c12_split vectors on the copy's RTL built at 12 channels, as
-# make bench-c12 runs the base's.
+# The copy's c12_split and tag_reuse_c12 vectors on the copy's RTL built at
+# 12 channels, as make bench-c12 and bench-faults run the base's.
 GRADE_128_C12 = build/grade/128_c12
 
 grade-128-c12: $(GRADE_128_DONE)
 	$(call grade_128_bench,$(GRADE_128_C12),$(GRADE_128_RTL),-D$(GRADE_128_DEFINE) -DFMT_CHANNELS=12)
-	@timeout 120 $(GRADE_128_C12)/obj/Vgoulburn_fmt_tb +test=c12_split +period_ns=$(GRADE_128_PERIOD) \
-	    > $(GRADE_128_C12)/run.log 2>&1; \
-	grep -E '^(ERROR|SUMMARY|BENCH)' $(GRADE_128_C12)/run.log | head -12; \
-	if [ "$$(grep -v '^- ' $(GRADE_128_C12)/run.log | tail -1)" = "BENCH PASS" ] && \
-	        ! grep -q "BENCH FAIL" $(GRADE_128_C12)/run.log; then \
-	    echo "grade-128-c12: c12_split passed"; \
-	else \
-	    echo "grade-128-c12: c12_split failed, see $(GRADE_128_C12)/run.log" >&2; exit 1; \
-	fi
+	@failed=0; for test in c12_split tag_reuse_c12; do \
+	    timeout 120 $(GRADE_128_C12)/obj/Vgoulburn_fmt_tb +test=$$test +period_ns=$(GRADE_128_PERIOD) > $(GRADE_128_C12)/$$test.log 2>&1; \
+	    grep -E '^(ERROR|SUMMARY|BENCH)' $(GRADE_128_C12)/$$test.log | head -12; \
+	    if [ "$$(grep -v '^- ' $(GRADE_128_C12)/$$test.log | tail -1)" = "BENCH PASS" ] && \
+	            ! grep -q "BENCH FAIL" $(GRADE_128_C12)/$$test.log; then \
+	        echo "grade-128-c12: $$test passed"; \
+	    else \
+	        echo "grade-128-c12: $$test failed, see $(GRADE_128_C12)/$$test.log" >&2; failed=1; \
+	    fi; \
+	done; exit $$failed
 
 # BAD INPUTS
 # The copy's testbench and vectors on designs that lack part of the grade.

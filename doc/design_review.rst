@@ -136,3 +136,37 @@ The spare-cell plan and the plan of metal revision 1 were reviewed in the same w
      - minor
      - The metal revisions' ``[frozen]`` keeps ``netlist`` with the spares and the five cut registers excepted.
      - ``frozen`` of ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``
+
+The mend of release 1.4 (the half-second resync, the hold words of a reused tag and the bridge's reset views) was read in the same way before it was laid out, against the specification's sections on edges, abandoned epochs, the bridge and reset lengths, and the interface's resets. The resync and hold-word mends were found correct at 12 and 16 channels and at 80,000 epochs. The last stale hold word is copied at most 4 cycles after its buffer's take and cleared a cycle later, and seven more takes need at least 13 cycles. Neither mend changes what the locked vectors see. Two hazards were shown in the first form of the bridge's mend, in which each reset view lagged the other side's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An APB reset that asserts in the setup window of the edge at which the holds load could leave them half loaded and, through reset-tree skew, raise ``request`` as a runt. The core's view of the APB reset now lags it by two or three cycles, so the core could take that request.
+     - hazard
+     - The request rises a cycle after the holds load (``loaded``), when the reset that cut the load already holds it low.
+     - crossing check; no run places a reset in a setup window (``runs/45_rtl_mend.rst``)
+   * - B2
+     - A core reset that asserts in the setup window of the edge at which the response holds load could leave ``rdata_hold`` half loaded and raise ``acknowledge`` as a runt. The APB side's view of the core reset now lags, so ``done`` could win over the refusal and complete a read with stale data and no error.
+     - hazard
+     - The acknowledge rises a ``clk`` cycle after the response holds load (``accepted``).
+     - as B1
+   * - B3
+     - At a core reset ``~accepted`` rises while ``request_seen`` and ``apb_up`` fall. If ``accepted`` clears first, ``req_valid`` glitches high and the response gate can reload ``rdata_hold`` after the acknowledge has risen.
+     - hazard
+     - ``req_valid`` takes ``armed``, a register that repeats ``~accepted`` and that the reset clears, so every term of it falls at a reset.
+     - as B1
+   * - B4
+     - At an APB reset ``~loaded`` and ``~request`` rise while ``core_up`` falls, so ``start`` could glitch and load part of a new address or data under a request that the core can still take.
+     - hazard
+     - ``start`` takes ``idle``, a register that repeats ``~loaded & ~request`` and that the reset clears.
+     - as B1
+
+A core reset shorter than its minimum of 32 cycles can end before the APB side refuses the request in flight. The core then carries the access out again after the reset, and a read can complete with a mix of the values before and after it. The minimum lengths exclude this, so it is not mended, and the README lists it.

@@ -279,7 +279,7 @@ While ``rst_n`` is asserted, ``fs_tvalid`` is low and filter-bank beats are igno
 
 While ``apb_presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and no transfer is accepted. The core domain carries on, and its registers keep their values.
 
-An access in flight when either reset asserts may complete with its held read value or end with ``apb_pslverr``, and a write may or may not take effect. The next access that starts after both resets have ended is served normally.
+An access in flight when either reset asserts may complete with its held read value or end with ``apb_pslverr``, and a write may or may not take effect. A write that takes effect does so whole, and a read that completes without ``apb_pslverr`` returns the register's value. The next access that starts after both resets have ended is served normally.
 
 Frame format
 ------------

@@ -240,7 +240,7 @@ The register file ``fmt_regs`` is in the core domain. ``fmt_apb_bridge`` is an A
 
 The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's synchronized reset as a level through two registers on its own clock, which only its own reset clears, so the other side's reset reaches its logic at a clock edge. An access that finds the core domain in reset waits four cycles and then ends with ``apb_pslverr``, because the APB side's view of the core reset lags its release by up to about 85 ns, and an access in the first cycle after the release must be served. A request in flight when the core reset appears is abandoned with ``apb_pslverr`` as soon as the APB side sees the reset. The core side drops its acknowledge and starts no access while it sees the APB domain in reset.
 
-The request rises a cycle after the holds load, and the acknowledge a ``clk`` cycle after the read data holds load, so a reset that cuts either load cannot hand the other side a hold that took only part of it. An access takes seven ``apb_pclk`` cycles, nine when it follows the previous one at once (its request waits for the previous acknowledge to fall), and seven when it is refused. One that starts in the first two or three ``apb_pclk`` cycles of a core reset raises its request before the reset is seen, and is then refused.
+The request rises a cycle after the holds load, and the acknowledge a ``clk`` cycle after the read data holds load, so a reset that cuts either load cannot hand the other side a hold that took only part of it. An access takes seven ``apb_pclk`` cycles, nine when it follows the previous one at once (its request waits for the previous acknowledge to fall), and seven when it finds the core domain in reset. One that starts in the first two or three ``apb_pclk`` cycles of a core reset raises its request before the reset is seen, and is then refused.
 
 Clocks, resets and modes
 ------------------------
@@ -311,7 +311,7 @@ Minimum reset lengths
 
 The APB side must see a core reset through its synchronizer (up to three ``apb_pclk`` cycles), abandon the request and wait for the acknowledge synchronizer to show low (three more), about 120 ns or 15 ``clk`` cycles. ``rst_n`` must therefore be held for 32 ``clk`` cycles (267 ns), which also covers the two synchronizer registers and every pipeline stage, since all core registers reset at once.
 
-The core side must see an APB reset through its synchronizer and drop the acknowledge (up to four ``clk`` cycles), and the APB side's registers must clear. ``apb_presetn`` must therefore be held for 8 ``apb_pclk`` cycles (160 ns, 19 ``clk`` cycles).
+The core side must see an APB reset through its synchronizer and drop the acknowledge (up to five ``clk`` cycles), and the APB side's registers must clear. ``apb_presetn`` must therefore be held for 8 ``apb_pclk`` cycles (160 ns, 19 ``clk`` cycles).
 
 A reset of one domain alone leaves the other domain running. A core reset ends any frame on ``fs_*`` without ``fs_tlast`` and clears every register, count and buffer. An APB reset changes nothing in the core domain.
 

@@ -81,7 +81,8 @@ module fmt_apb_bridge (
   localparam logic [2:0] CORE_WAIT = 3'd4;
 
   logic        start;
-  logic        loaded;                          // holds loaded in the previous cycle
+  logic        loaded;                          // holds loaded at the last edge
+  logic        idle;                            // nothing loaded or requested
   logic        done;
   logic        waiting;
   logic        refuse;
@@ -94,8 +95,10 @@ module fmt_apb_bridge (
 
   // A new request waits until the previous acknowledge has been seen low. It
   // rises a cycle after the holds load, so an APB reset that cuts the load
-  // cannot leave a request under holds that took only part of it.
-  assign start = apb_psel & ~apb_pready & ~loaded & ~request & ~acknowledge_seen & core_up;
+  // cannot leave a request under holds that took only part of it. idle
+  // repeats ~loaded & ~request in a register that the reset clears, so that
+  // reset skew cannot open the holds under an outstanding request.
+  assign start = apb_psel & ~apb_pready & idle & ~acknowledge_seen & core_up;
   assign done = request & acknowledge_seen;
 
   // An access that finds the core domain in reset is refused only after
@@ -109,6 +112,7 @@ module fmt_apb_bridge (
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       loaded <= 1'b0;
+      idle <= 1'b0;
       request <= 1'b0;
       wait_count <= '0;
       apb_pready <= 1'b0;
@@ -116,6 +120,7 @@ module fmt_apb_bridge (
       apb_prdata <= '0;
     end else begin
       loaded <= start;
+      idle <= ~start & ~(loaded | (request & ~acknowledge_seen & core_up));
       request <= loaded | (request & ~acknowledge_seen & core_up);
       wait_count <= waiting ? wait_count + 3'd1 : 3'd0;
       apb_pready <= done | refuse;
@@ -137,10 +142,14 @@ module fmt_apb_bridge (
   // The access is the one cycle in which the request is seen and not yet
   // accepted. The acknowledge rises a cycle after the response holds load, so
   // a core reset that cuts the load cannot acknowledge holds that took only
-  // part of it. No access starts while the APB side is seen in reset.
+  // part of it. armed repeats ~accepted in a register that the reset clears,
+  // so that every term of req_valid falls at a core reset and the response
+  // gate cannot open then. No access starts while the APB side is seen in
+  // reset.
   logic accepted;
+  logic armed;
 
-  assign req_valid = request_seen & apb_up & ~accepted;
+  assign req_valid = request_seen & apb_up & armed;
   assign req_write = write_hold;
   assign req_addr = addr_hold;
   assign req_wdata = wdata_hold;
@@ -148,9 +157,11 @@ module fmt_apb_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= 1'b0;
+      armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       accepted <= request_seen & apb_up;
+      armed <= ~(request_seen & apb_up);
       acknowledge <= accepted;
     end
   end

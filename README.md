@@ -134,6 +134,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 - DRC ran without the kit's extra rule sets and without the density rules; neither is judged by `make signoff`. The block carries no metal fill, so the kit's density rules are the chip's, judged on the chip's layout after its fill, which must cover the block's area too. The extra rule sets run as one flat single-thread KLayout run of the kit's `sg13g2_maximal.drc` (`make extra-drc`, run 41); on release 1.3's base and on the grade it had not ended when this was written.
 - `tag_reuse_c12` cannot fail on the RTL before its mend. An edge needs a low cycle before it, so eight buffer takes need 14 cycles, and at 12 channels the hold words leave within 12 cycles. It only shows that the mend keeps the restarts' own words at 12 channels.
+- A core reset shorter than its minimum of 32 `clk` cycles can end before the APB side refuses the access in flight, so the core carries the access out again, and a read can return a mix of the values before and after the reset. The minimum lengths exclude this.
 - The bridge's reset views cannot be shown by a two-state simulation. They are judged by `signoff`'s crossing check, and no run places a reset assertion in the setup window of a handshake edge.
 - Two function checks stand outside `signoff`: the 12-channel run, because the mutant check builds the RTL at 16 channels whatever an extra bench defines, and the four-state check, because Verilator has two states. Six of the eight random-start reset runs also run beside it, because its bench holds twelve runs.
 - Resets shorter than their specified minimum also pass the random-start runs, so those runs do not show that the minimum lengths are needed (`doc/verification.rst`).

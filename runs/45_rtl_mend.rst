@@ -8,7 +8,7 @@ Faults and mends
 
 - **Resync on the half second's first frame.** ``fmt_epoch_ctrl`` stepped the seconds count at a resync by the late flag of the last epoch started. An edge on the first bank frame of epoch 37,500 displaces epoch 37,500, but the decision looked at 37,499 and kept the second. The controller now registers whether the resync fell on an epoch's first frame (``resync_first``) and keeps the late flag of the epoch after the last one started (``epoch_late_next``), loaded with the epoch like ``epoch_late``. Both are registers, so the decision still reaches the seconds count only through the increment's select.
 - **Reused buffer tag.** Every take steps a buffer's 3-bit tag. Eight resyncs on consecutive bank frames gave the eighth restart the first abandoned epoch's tag 14 cycles after the first take, while that epoch's word 3 of channels 12 to 15 still waited in the corner turn's hold words. Those words passed the tag compare, were written into the restart's buffer and counted, so the buffer went FULL early and the restart lost its last words. A hold word whose buffer is no longer FILLING with its tag is now cleared at the next edge (``hold_live``). The last stale copy comes at most 4 cycles after the take (at 12 channels), and seven more takes need at least 13 cycles, so a stale word is gone long before its tag can come back.
-- **Reset views in the bridge.** Each side's view of the other side's reset was ``fmt_sync`` with D tied high, cleared asynchronously by the other side's synchronized reset. It fed ``req_valid`` and through it the register file's D logic and clock-gate enables, and on the APB side the D logic of ``apb_pready`` and ``apb_pslverr``. A reset of the other side could therefore change them in a setup window and split an access. Each view is now a two-flop synchronizer of the other side's synchronized reset level, cleared only by its own reset. The views now lag an assertion by two or three cycles, which removed the old views' guard against a reset that cuts a handshake. Two flops restore it. The request rises a cycle after the holds load (``loaded``), and the acknowledge a ``clk`` cycle after the response holds load (``accepted``). A reset that cuts either load is asserted by the time the next edge would raise the handshake.
+- **Reset views in the bridge.** Each side's view of the other side's reset was ``fmt_sync`` with D tied high, cleared asynchronously by the other side's synchronized reset. It fed ``req_valid`` and through it the register file's D logic and clock-gate enables, and on the APB side the D logic of ``apb_pready`` and ``apb_pslverr``. A reset of the other side could therefore change them in a setup window and split an access. Each view is now a two-flop synchronizer of the other side's synchronized reset level, cleared only by its own reset. The views now lag an assertion by two or three cycles, which removed the old views' guard against a reset that cuts a handshake. Two flops restore it. The request rises a cycle after the holds load (``loaded``), and the acknowledge a ``clk`` cycle after the response holds load (``accepted``). A reset that cuts either load is asserted by the time the next edge would raise the handshake. A second reading then found that skew inside one domain's reset tree could still glitch the enables of unreset holds at a reset (``~accepted`` rising while ``request_seen`` fell, ``~loaded`` and ``~request`` rising while ``core_up`` fell). Two more flops, ``armed`` and ``idle``, repeat those terms in registers that the resets clear, so every term of ``req_valid`` and of the holds' enable falls at a reset (commit 5574696, the design review's B1 to B4).
 
 Runs before and after
 ---------------------
@@ -61,7 +61,7 @@ The two handshake flops lengthen an access. A bridge-only simulation (Icarus, ``
    * - 1e9117d (views only)
      - 5 or 6 ``apb_pclk`` cycles
      - 6 to 8
-   * - mended
+   * - 7fa6523 and 5574696
      - 7
      - 9
 

@@ -43,3 +43,5 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 42,128 MHz grade to global route (scratch; capture registers at their pins),,,,196,,,placement read +0.523 ns on the capture group against -0.368 ns for run 37's placement; global route failed with 196 gcells over at the base's adjustments and 38 at Metal2 0.6 Metal3 0.4; 0 at Metal2 0.6 Metal3 0.3 Metal5 0.05 with +0.332 ns after repair
 43,128 MHz grade routed (scratch; Metal4/Metal5 clock estimate and channel taps),0.370,0,0.047,0,0,,one ECO round left -0.187 ns and one pin at 321 fF; a second round clears both; clock slew 156 ps at typical behind a 567 um leaf; skew 0.467 ns at slow; 211 tree and 51 ECO hold buffers
 44,128 MHz grade routed and signed off in the working checkout,0.398,0,0.046,0,0,757550,SIGNOFF PASS at goulburn_fmt_128 (29 checks); two ECO rounds with 4 wide clock leaves upsized; clock slew 110 ps; skew 0.490 ns and insertion 2.288 ns at slow; 41.18 mW; own checks pass and fail on their bad inputs; runs/signoff.csv row recorded
+45,mended RTL (function level; no layout),,,,,,,pps_half and tag_reuse fail on release 1.3's RTL and pass on the mend; tag_reuse_c12 passes on both; the synchroniser entry for the reset views fails release 1.3's synthesis with 4 unlisted crossings and passes the mend; fault check 3 of 3; mutants 29 of 30 and 20 of 20
+46,mended base and grade (development builds from clean checkouts),,,,114,,,base failed global route with 114 gcells over at 0.65/0.5/0.15/0.15; 0 at the grade's 0.6/0.3/0.15/0.05 which is now the base's setting; second build routed with 0 violations; ECO 6 hold buffers and 160 nets; skew 0.511 ns and insertion 2.169 ns at slow; not signed off

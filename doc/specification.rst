@@ -516,6 +516,7 @@ The plan expected about 5,800 flops and 31,000 cells. The corner turns and level
 - The east end holds the frame packer and the output FIFO in its southern part. The output registers and the ``fs_tready`` register sit within about 200 um of the south-east corner, where no macro and no dense logic stands, so that both the base pins on the east edge and the revision B pins on the eastern 600 um of the south edge are near. The placement density there is kept low to leave room for the revision B buffers.
 - Each macro's capture register and its write data and address drivers sit in the inner channel at its pins. The capture registers are built as ``sg13g2_sdfrbpq_2``, since they drive the read data up to about 900 um along the channel to the beat register's selects, and every macro address pin has a buffer of its own beside it, since the bank's address select (an ``sg13g2_o21ai_1``) has no stronger size. The macros' hold times at the slow corner (0.94 to 1.02 ns on A_ADDR at real clock slews, up to 1.38 ns in the tables) take about two delay cells a pin, about 700 in the channel.
 - The power grid has Metal1 rails along the rows, TopMetal1 straps north to south over the whole core as the block's power pins, and Metal5 straps east to west over the macros, which join the macros' Metal4 pins VDD!, VDDARRAY! and VSS!. Metal5 straps over the standard cells would run parallel to the Metal1 rails, and the grid generator could not join them (PDN-0179), so the TopMetal1 straps reach the rails through via stacks. Nothing is drawn on TopMetal2, which belongs to the chip.
+- Signals are routed on Metal2 to Metal5. Global routing reduces the capacity of Metal2 by 0.6, Metal3 by 0.3, Metal4 by 0.15 and Metal5 by 0.05, which leaves the inner channel, where the capture outputs, read data and write rows run beside the memory branch, with no overflow (run 46).
 - In mode ``func`` the scan ports have a quarter of the clock period outside the block (2.08 ns, and 5 ns for ``scan_in[0]`` on ``apb_pclk``), since the 10 ns of mode ``shift`` do not fit an 8.33 ns period. ``scan_out`` is gated by ``scan_mode``, so it is low in functional operation.
 - ``clk`` enters at the middle of the north edge. Its tree has its own trunk along the long axis, with leaves of at most 8 sinks. Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every corner, and the port registers within 500 ps of the mean arrival.
 - The trunk (``flow/clock_tree.tcl``) is a chain of ``sg13g2_buf_16`` from the pin to four taps at the centres of the quarters, and to a memory tap in the inner channel through four more stages, so that the macros' A_CLK, their capture registers and the write registers there hang on one branch. The read issue's marker registers also sit in the channel but stay on their quarter's tap, because they feed the beat register at the east end, whose tap arrives about 0.7 ns before the memory branch. Each gated net is built by the script in two levels, an ``sg13g2_buf_16`` at the gate and an ``sg13g2_buf_4`` for every eight flops, and each gate is first moved to the middle of its flops' span, which reaches 1 mm for a corner-turn hold word. The memory branch sets the only macro clock skew: A_CLK rises about 0.22 ns before the capture registers at the slow corner (0.15 ns typical, 0.10 ns fast), which leaves the read path from A_DOUT that much more time. On routed run 12 the insertion delay of ``clk`` was 2.186 ns and its skew 0.507 ns at the slow corner; on run 19, built by ``make signoff`` from a clean checkout, 2.193 ns and 0.520 ns (1.409 and 0.327 ns typical, 0.923 and 0.243 ns fast). Run 23 came out at 0.705 ns of skew with the leaves balanced to 0.5 ns on the placement estimate, so they are balanced to 0.35 ns (``CLOCK_SPREAD``). Run 26, the build of release 1.0, measured 2.277 ns and 0.505 ns at the slow corner (1.452 and 0.321 ns typical, 0.954 and 0.228 ns fast), and run 28, the signed-off build, 2.276 ns and 0.504 ns (1.451 and 0.320 ns typical, 0.954 and 0.228 ns fast).
@@ -712,5 +713,4 @@ The grade is a full implementation in the flow variant ``g128`` (``flow/config_1
 - Synthesis at 7,812 ps.
 - The 256 capture registers are placed FIRM in the two rows next to their macro, under their own ``A_DOUT`` pin, before global placement. The SRAM's read takes 6.8 ns at slow, and the base's placement left its capture registers up to 930 um from their pins (run 39).
 - Clock wires are estimated at 0.67 ohm/um, the resistance of the Metal4 and Metal5 that the trunk is routed on, and the clock gates of each corner-turn channel share one tap (run 40).
-- Global routing reduces Metal2 by 0.6, Metal3 by 0.3 and Metal5 by 0.05 (run 42).
 - The routed ECO runs twice, and clock leaves whose sinks span more than 350 um take an ``sg13g2_buf_8`` in it (run 43).

@@ -276,6 +276,15 @@ if {[info exists ::env(ECO_CLOCK_LEAF_SPAN)] && $::env(ECO_CLOCK_LEAF_SPAN) ne "
         }
     }
     puts "ECO clock leaf: $upsized leaf buffers upsized"
+
+    # As after the drive-strength pass, a new master leaves the estimator out
+    # of step with the extracted nets (EST-0104 in repair_design, run 47).
+    if {$upsized > 0} {
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+        }
+    }
 }
 
 repair_design -slew_margin $design_margin -cap_margin $design_margin -match_cell_footprint -verbose

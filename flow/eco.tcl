@@ -238,7 +238,7 @@ if {$drive_strength} {
         }
     }
 }
-# WIDE CLOCK LEAVES (ECO_CLOCK_LEAF_SPAN, um; off by default)
+# WIDE CLOCK LEAVES (ECO_CLOCK_LEAF_SPAN, um; off when empty)
 # The tree builder's leaves in the inner channel can spread their eight
 # flops over 560 um, and sign-off's clock slew limit at typical (150 ps) was
 # missed by 6 ps behind such an sg13g2_buf_4 (run 43). Each leaf buffer

@@ -48,6 +48,12 @@ route:
 # is not the default.
 ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
 ECO_ROUNDS ?= 1
+# Clock leaves whose sinks span more than 350 um take an sg13g2_buf_8. Such
+# an sg13g2_buf_4 in the inner channel missed sign-off's clock slew limit at
+# typical (150 ps) by 6 ps in the grade (run 43) and by 18 ps in the base
+# (run 47).
+export ECO_CLOCK_LEAF_SPAN ?= 350
+export ECO_CLOCK_LEAF_BUFFER ?= sg13g2_buf_8
 
 eco: $(ECO_DONE)
 

@@ -11,12 +11,9 @@ GRADE_SYNTH = $(GRADE_RESULTS)/1_2_yosys.v
 # The routed ECO runs twice. The first round's reroute and antenna diodes
 # left one read-mux path at -0.187 ns and one pin over its load at sign-off
 # (run 43), which the second round, on the extracted reroute, repairs.
-# Clock leaves whose sinks span more than 350 um take an sg13g2_buf_8 in the
-# ECO, since one such sg13g2_buf_4 missed sign-off's clock slew limit at
-# typical by 6 ps (run 43).
 GRADE_ECO_ROUNDS = 2
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=$(GRADE_CONFIG) FLOW_VARIANT=$(GRADE_VARIANT) \
-    ECO_ROUNDS=$(GRADE_ECO_ROUNDS) ECO_CLOCK_LEAF_SPAN=350 ECO_CLOCK_LEAF_BUFFER=sg13g2_buf_8
+    ECO_ROUNDS=$(GRADE_ECO_ROUNDS)
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade-gds early-128 grade-128-signoff signoff-128
 

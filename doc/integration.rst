@@ -431,27 +431,27 @@ The block's tree starts at the ``clk`` pin on the north edge and has its own tru
      - ``apb_pclk`` tree path, min to max (model)
      - ``apb_pclk`` mean arrival
    * - slow
-     - 1.649 to 2.219 ns
-     - 1.865 ns
-     - 2.425 ns
-     - 0.495 to 0.603 ns
-     - 0.516 ns
+     - 1.516 to 1.987 ns
+     - 1.753 ns
+     - 2.171 ns
+     - 0.497 to 0.596 ns
+     - 0.520 ns
    * - typical
-     - 1.067 to 1.426 ns
-     - 1.208 ns
-     - 1.516 ns
-     - 0.317 to 0.389 ns
-     - 0.330 ns
+     - 0.974 to 1.274 ns
+     - 1.127 ns
+     - 1.373 ns
+     - 0.318 to 0.382 ns
+     - 0.333 ns
    * - fast
-     - 0.740 to 0.968 ns
-     - 0.833 ns
-     - 0.955 ns
-     - 0.219 to 0.266 ns
-     - 0.228 ns
+     - 0.661 to 0.866 ns
+     - 0.771 ns
+     - 0.862 ns
+     - 0.220 to 0.258 ns
+     - 0.230 ns
 
-Every figure in the table is from run 36's base database, the base with its spare cells. The model and mean figures come from the views built on it (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 36. That check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, which the model's arcs leave out, and it scales resistance as well as capacitance (by 1.17 at slow and 0.83 at fast, ``scripts/extract_corners.tcl``). It reads the platform's copy of the standard-cell Liberty, as the flow, sign-off and the views do. Its latest arrival is later than the model's longest tree path at slow and typical, and 13 ps earlier at fast.
+Every figure in the table is from run 47's base database, the base of release 1.4. The model and mean figures come from the views built on it (the mean arrival is printed in each timing model's log). The clock check's figures are those of ``make checks`` in run 47. That check counts the port's ``sg13g2_buf_4`` driver and the 5% late derate, which the model's arcs leave out, and it scales resistance as well as capacitance (by 1.17 at slow and 0.83 at fast, ``scripts/extract_corners.tcl``). It reads the platform's copy of the standard-cell Liberty, as the flow, sign-off and the views do. Its latest arrival is later than the model's longest tree path at every corner.
 
-Release 1.2's tree moved the mean ``clk`` arrival from 1.683 to 1.886 ns at slow (run 28 to run 32), and the spares of release 1.3 to 1.865 ns (run 36), so the top's balance must be taken from the new models. The skew at slow rose from 0.499 to 0.593 ns, inside the 0.6 ns limit. In run 36's sign-off, which counts the driver and derate, the mean ``clk`` arrival was 1.927 ns at slow and the port registers lay within 0.212 ns of it (at most 0.5 ns).
+Release 1.2's tree moved the mean ``clk`` arrival from 1.683 to 1.886 ns at slow (run 28 to run 32), the spares of release 1.3 to 1.865 ns (run 36), and the new layout of release 1.4 to 1.753 ns (run 47), so the top's balance must be taken from the new models. The skew at slow was 0.593 ns in release 1.3 and is 0.478 ns in release 1.4. In run 47's sign-off, which counts the driver and derate, the mean ``clk`` arrival was 1.808 ns at slow and the port registers lay within 0.195 ns of it (at most 0.5 ns).
 
 Revision B keeps the base's tree. On run 32 ``make check-frozen`` found its 7,784 flops and latches, 203 clock gates and 2,193 clock buffers and inverters unchanged in master and place, and none of its 33,314 standard cells added, resized or moved. The timing models of its run 32 views give the base's longest tree paths and ``clk`` mean arrivals to the picosecond, and shortest tree paths and ``apb_pclk`` mean arrivals within 2 ps of the base's. The clock check on revision B (``make revb-checks`` on run 32) gave the base's insertion delays within 1 ps and skews of 0.500, 0.314 and 0.177 ns at slow, typical and fast.
 
@@ -462,11 +462,11 @@ The block's supply pins are TopMetal1 straps, 2.2 um wide, running north to sout
 
 The block leaves TopMetal2 to the chip and draws nothing on it (0 shapes in either revision's GDS of run 32). The chip's TopMetal2 grid reaches the straps through TopVia2 and must keep the kit's TM2.bR spacing over the block as elsewhere. The abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes over it on TopMetal2 only.
 
-In the sustained workload at typical the base drew 38.55 mW in run 36's sign-off (clock network 12.87, sequential 18.72, combinational 4.82 and macros 2.12 mW). Release 1.2 drew 38.22 mW (run 32) and release 1.1 74.81 mW (run 28). The activity comes from a simulation without cell delays, so glitch power is left out.
+In the sustained workload at typical the base drew 38.16 mW in run 47's sign-off (clock network 12.30, sequential 18.70, combinational 5.03 and macros 2.13 mW). Release 1.3 drew 38.55 mW (run 36), release 1.2 38.22 mW (run 32) and release 1.1 74.81 mW (run 28). The activity comes from a simulation without cell delays, so glitch power is left out.
 
-In run 36 the static IR drop inside the base was 0.097% on VDD (1.16 mV) and 0.087% on VSS (1.05 mV) at that power, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default). The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
+In run 47 the static IR drop inside the base was 0.085% on VDD (1.02 mV) and 0.072% on VSS (0.86 mV) at that power, with each net fed over its 49 TopMetal1 pin shapes (sign-off's default). The 3% limit is shared with the chip's grid, since their drops add, and the block's figure depends on where the chip's TopMetal2 reaches the straps.
 
-The block holds 12,455 decap cells with 0.50 nF in all, placed before detailed routing where the static drop was highest (run 36; 12,356 in run 32). The amount is ten times the switched capacitance of the clock network, not a figure derived from a drop target. They are drawn in the GDS and left out of the netlist.
+The block holds 12,437 decap cells with 0.50 nF in all, placed before detailed routing where the static drop was highest (run 47; 12,455 in run 36). The amount is ten times the switched capacitance of the clock network, not a figure derived from a drop target. They are drawn in the GDS and left out of the netlist.
 
 Resets
 ------
@@ -491,7 +491,7 @@ A reset of one domain alone leaves the other domain running. A release may come 
 Scan
 ----
 
-The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops (779 in chains 0 to 2, run 32). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
+The block has ten chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779 flops (778 in chain 9, run 47). Chain 0 starts on the ``apb_pclk`` flops and passes to the ``clk`` flops through one lockup latch. ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate. ``scan_mode`` bypasses the reset synchronizers and gates ``scan_out``, so ``scan_out`` is low in functional operation.
 
 - In functional use the chip holds ``scan_mode`` and ``scan_en`` low. ``scan_in`` may be tied or left to the test controller.
 - In mode shift the tester drives ``clk`` and ``apb_pclk`` from one 25 MHz source (40 ns), with ``scan_mode`` and ``scan_en`` high, and every port has 10 ns of the period outside the block.

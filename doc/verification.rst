@@ -430,6 +430,11 @@ Three mutants survive, and no run at the ports can tell them from the RTL within
 - The first register of the request synchronizer without a reset. The APB side drops the request within one ``apb_pclk`` cycle of the core reset, so the register is low again long before the 32 cycles of the shortest core reset end.
 - The first register of the core side's view of the APB reset stuck at 1. That view then rises one ``clk`` cycle after the APB reset ends instead of two, still before a request can reach the core side.
 
+In release 1.4 (run 47's sign-off of the mended RTL) 28 of 30 are caught over all modules and 20 of 20 in control logic, with coverage at 100% of lines (603 of 603) and 99.6% of branches (235 of 236). The draw moved with the mend, and two mutants survive:
+
+- ``beat_phase`` of stream A's input stage without a reset, as above.
+- ``armed`` of the bridge stuck at 1 in ``req_valid``. The core side then carries an access out in every cycle of its request, about ten, instead of once. Repeating a write or read of the same register changes nothing unless the core changes that register in those cycles, such as an epoch start that takes a ``TIME_LOAD`` or a ``COMMIT`` and a repeat that sets the request again. A run that puts the access's last cycles across an epoch start needs the access's timing to within a few cycles, and the model's APB timing is too wide for that (a trial with the write 22 to 24 cycles ahead of the start, the least that the model accepts, passed on the mutant). This survivor has no test yet. A testbench that checks the headers for an epoch number loaded twice, whatever the timing, would catch it.
+
 Release 1.1 had a fourth survivor, channel 10 of stream B's level counter latching its counted flag in every cycle except at its first mark. The flag only changes at an epoch start or a stop, and each channel's next sample after either is marked first, so the value used for a count never differs. In release 1.2 that mutant is proved equivalent and replaced.
 
 Metal revision 1

@@ -1,18 +1,20 @@
 # Goulburn-FMT
 
-Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of a polyphase filter bank, requantizes every channel sample to 2 bits against a threshold of its own, corner-turns 800-sample epochs into a double-buffered reorder memory of eight 512 x 32 SRAMs and sends each epoch, aligned to the station's 1PPS, as one 6,432-byte frame on a 64-bit AXI4-Stream. It is one flat block in IHP SG13G2 at 120 MHz, with APB access to thresholds, header fields and level counts. It ships in two floorplans: the base, with the frame stream on the east edge, and revision B, made from the base's routed database by ECO, with the frame stream on the eastern 600 um of the south edge and 4.4 ns budgets on it. Each also ships as metal revision 1, a metal-only ECO from the base's spare cells that sends header format version 2.
+Goulburn-FMT is the channelized data formatter of a geodetic VLBI station back end. It takes the two polarization streams of a polyphase filter bank, requantizes every channel sample to 2 bits against a threshold of its own, corner-turns 800-sample epochs into a double-buffered reorder memory of eight 512 x 32 SRAMs and sends each epoch, aligned to the station's 1PPS, as one 6,432-byte frame on a 64-bit AXI4-Stream. It is one flat block in IHP SG13G2 at 120 MHz, with APB access to thresholds, header fields and level counts. It ships in two floorplans: the base, with the frame stream on the east edge, and revision B, made from the base's routed database by ECO, with the frame stream on the eastern 600 um of the south edge and 4.4 ns budgets on it. Each also ships as metal revision 1, a metal-only ECO from the base's spare cells that sends header format version 2. A 128 MHz speed grade of the base floorplan, a mask set of its own, sends format version 2 too.
 
-![Routed layout of the base with its spare cells, run 36](runs/route_layout.png)
+## Release 1.4
 
-## Release 1.4, in preparation
+Release 1.4 mends three faults of the RTL and lays every level out again from the mended RTL. It also adds a 128 MHz speed grade, `goulburn_fmt_128`, for stations whose filter bank samples at 2,048 MS/s (64 MS/s a channel).
 
-Release 1.4 adds a 128 MHz speed grade, `goulburn_fmt_128`, for stations whose filter bank samples at 2,048 MS/s (64 MS/s a channel). It is a new mask set in the base's outline, macro plan and pin plan, with the frame stream on the east edge. Its RTL is the frozen RTL with metal revision 1's patches in a copy (`make grade-128`, `build/grade/128`) at 80,000 epochs a second, so it sends header format version 2 (`doc/specification.rst`, "128 MHz grade"). The base, revision B and both metal revisions build as in release 1.3: the epochs per second became a top-level parameter whose default keeps the 120 MHz design, and the base's synthesized netlist is unchanged byte for byte.
+- The mend (commits 1e9117d, 7fa6523 and 5574696, `runs/45_rtl_mend.rst`). A resync whose edge falls on the first bank frame of epoch 37,500 now steps the seconds count, as the specification states. A corner-turn hold word whose buffer has been taken again is dropped at the next edge, so eight resyncs on consecutive bank frames can no longer bring its tag back and have the restarted epoch lose its last words. Each side of the APB bridge sees the other side's reset as a level through a two-register synchronizer that only its own reset clears, and the request and the acknowledge rise a cycle after the holds that they qualify, so a reset of either domain can no longer split an access. The resync runs `pps_half` and `tag_reuse` failed before the mend and pass after it, the crossing check's narrowed entry flags release 1.3's reset views, and `signoff`'s fault check puts each fault back and sees it caught.
+- The layout. The base is built again from the mended RTL. Its global route takes the grade's adjustments, since the hold-word checks left 114 gcells of overflow in the inner channel at the old ones (`runs/46_mended_base_route.rst`), and its ECO upsizes clock leaves wider than 350 um, as the grade's does, since one leaf missed the clock slew limit at typical by 18 ps (`runs/47_signoff.rst`). Revision B and both metal revisions are made again from it by the same ECO scripts and patches as in release 1.3, so no script or patch of an earlier ECO became unneeded. The held route of run 38 (`M1_ROUTE=held`, `make check-splice`) stays outside the build and CI as before. It ran at commit 20a079c on run 36's databases and has not been run on this release's.
+- The 128 MHz grade is a new mask set in the base's outline, macro plan and pin plan, with the frame stream on the east edge. Its RTL is the mended RTL with metal revision 1's patches in a copy (`make grade-128`, `build/grade/128`) at 80,000 epochs a second, so it sends header format version 2 (`doc/specification.rst`, "128 MHz grade"). It is a full implementation in the flow variant `g128` (`flow/config_128.mk`, `flow/grade.mk`), with the capture registers placed at their macro pins (runs 39 to 44).
+- Release 1.4 is commit 4cbb584. Run 47 signed off the base, revision B and both metal revisions, and run 48 the grade (`runs/47_signoff.rst`, `runs/48_grade_signoff.rst`). The base ended SIGNOFF PASS (30 checks, the lock and the fault check among them) with its own checks passing and failing on their bad inputs. The other levels' results are in the records.
+- Release 1.3 is commit a322fe8 (run 37), release 1.2 is commit ab70077 (run 33) and release 1.1 is commit 100567a. Each builds from its own checkout with `make signoff`.
 
-- The grade is a full implementation in the flow variant `g128` (`flow/config_128.mk`, `flow/grade.mk`). Run 39 timed release 1.3's routed base at 7.8125 ns and found 15 endpoints failing by up to 0.176 ns, all but one in the bank read data into capture registers that the placer had left up to 930 um from their pins. The grade places those registers at their pins, and runs 40, 42 and 43 decided its clock estimate, channel taps, routing adjustments and its two-round ECO.
-- Run 44, the grade's build and sign-off in the working checkout, ended SIGNOFF PASS at `goulburn_fmt_128` (29 checks) with every own check passing and failing on its bad input, setup +0.398 ns and hold +0.046 ns. The release run of all five levels from a clean checkout (`make signoff SIGNOFF_ARGS=--record`) has not been made yet, so release 1.4 is not signed off. `runs/signoff.csv` holds the grade's row from run 44.
-- Run 40 found the cause of release 1.3's higher skew and hold-buffer count (the spares' legalization changed the tree builder's memory branch, and three corner-turn channels straddle taps 1 and 2). It is not a fault, so the released base is unchanged.
+![Routed layout of the base, run 47](runs/route_layout.png)
 
-![Routed layout of the 128 MHz grade, run 44](runs/g128_route_layout.png)
+![Routed layout of the 128 MHz grade, run 48](runs/g128_route_layout.png)
 
 ## Release 1.3
 
@@ -27,30 +29,31 @@ Release 1.3 puts spare cells into the base and makes the first late change as a 
 
 ## Targets and results
 
-The base, from run 36 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5c96a23 beside the working checkout) unless a row names another run. Run 37, the release run at a322fe8, wrote the same `runs/signoff.csv` from a database whose DEF equals run 36's. Sign-off: SIGNOFF PASS (29 checks, the lock among them) in both.
+The base, from run 47 (the release run of the mended RTL, `runs/47_signoff.rst`): `signoff run signoff/goulburn_fmt.toml --record` ended SIGNOFF PASS (30 checks, the lock and the fault check among them), and `make checks checks-bad check-routed check-routed-bad` passed, with every bad input failing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| frame rate in the sustained workload | 1 frame per 1,600 cycles | 1,600 cycles (`bench_frame_cycles`) | run 36 |
-| `fs_tready` in the sustained workload | 60% of cycles | 60% (`bench_ready_pct`) | run 36 |
-| power in the sustained workload at typical | at most 60 mW | 38.55 mW (clock network 12.87, sequential 18.72, combinational 4.82, macros 2.12) | run 36 |
-| testbench runs | all pass | 12 of 12 in `signoff`'s bench, 6 random-start runs and the 12-channel run beside it | run 36; `make test` at ac6c4dd |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | run 36 |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | run 36 |
-| cells | at most 56,000 | 24,454 at synthesis (22,896 logic cells), 34,226 standard cells placed, 836 of them spare and tie cells | run 36 |
-| spare cells | about 2% in clusters on a grid | 660 in 44 clusters of 15 (1.9%), 176 tie cells, every row within 225 um of a cluster | `check-floorplan`, run 35 |
-| die area | at most 2,616,000 um2 | 2,615,312 um2 (frozen outline, 3,566.40 x 733.32 um) | run 36 |
-| utilization at floorplan against the frozen core | at most 55% | 51.0% | `check-floorplan` |
-| setup slack, every mode and corner | 0 ns or better | +0.345 ns (func slow), +3.229 ns (typical), +3.717 ns (fast); shift at least +19.1 ns | run 36 |
-| hold slack, every mode and corner | 0 ns or better | +0.034 ns (fast) in func and shift; +0.095 ns typical, +0.175 ns slow | run 36 |
-| clock insertion delay, `clk` | at most 2.7 ns | 2.425 ns slow, 1.516 ns typical, 0.955 ns fast | `make checks` in run 36 |
-| clock skew, `clk` | at most 0.6 ns | 0.593 ns slow, 0.357 ns typical, 0.216 ns fast | `make checks` in run 36 |
-| slew and capacitance | Liberty's and the macros' limits | no pin over | run 36 |
-| static IR drop | 3% per rail | 0.097% on VDD (1.16 mV), 0.087% on VSS (1.05 mV) | run 36 |
-| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | run 36 |
-| DRC | clean | the kit's main deck: no marker; the extra rule sets and the density rules not run | run 36 |
-| TopMetal2 | no shape | 0 shapes | `make checks` in run 36 |
-| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass (10 chains) | `make checks` in run 36 |
+| frame rate in the sustained workload | 1 frame per 1,600 cycles | 1,600 cycles (`bench_frame_cycles`) | run 47 |
+| `fs_tready` in the sustained workload | 60% of cycles | 60% (`bench_ready_pct`) | run 47 |
+| power in the sustained workload at typical | at most 60 mW | 38.16 mW (clock network 12.30, sequential 18.70, combinational 5.03, macros 2.13) | run 47 |
+| testbench runs | all pass | 12 of 12 in `signoff`'s bench, the resync runs `pps_half` and `tag_reuse` in its extra bench, 6 random-start runs, the 12-channel runs and `make bench-faults` beside it | run 47; `make test` |
+| faults put back | each caught | 3 of 3 (`signoff`'s fault check) | run 47 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (one survivor has no test yet, see "Known limits") | run 47 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | run 47 |
+| cells | at most 56,000 | 24,864 at synthesis (23,298 logic cells), 34,530 standard cells placed | run 47 |
+| spare cells | about 2% in clusters on a grid | 660 in 44 clusters of 15 (2.13% of the 31,017 standard cells that the check counts), every row within 225 um of a cluster | `check-routed`, run 47 |
+| die area | at most 2,616,000 um2 | 2,615,312 um2 (frozen outline, 3,566.40 x 733.32 um) | run 47 |
+| utilization at floorplan against the frozen core | at most 55% | 51.17% | `check-routed`, run 47 |
+| setup slack, every mode and corner | 0 ns or better | +0.176 ns (func slow, `u_read_issue.mark_pair` to `beat_data[6]`), +2.934 ns (typical), +3.672 ns (fast); shift at least +19.03 ns | run 47 |
+| hold slack, every mode and corner | 0 ns or better | +0.053 ns (fast, bank 2 write data into bank 3's `A_DIN[19]`) in func and shift; +0.107 ns typical, +0.211 ns slow | run 47 |
+| clock insertion delay, `clk` | at most 2.7 ns | 2.171 ns slow, 1.373 ns typical, 0.862 ns fast | `make checks` in run 47 |
+| clock skew, `clk` | at most 0.6 ns | 0.478 ns slow, 0.309 ns typical, 0.201 ns fast | `make checks` in run 47 |
+| slew and capacitance | Liberty's and the macros' limits; clock slew 150 ps at typical | no pin over; clock slew 130.6 ps | run 47 |
+| static IR drop | 3% per rail | 0.085% on VDD (1.02 mV), 0.072% on VSS (0.86 mV) | run 47 |
+| routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | run 47 |
+| DRC | clean | the kit's main deck: no marker; the extra rule sets and the density rules not run | run 47 |
+| TopMetal2 | no shape | 0 shapes | `make checks` in run 47 |
+| four-state outputs, scan shift | no unknown, every chain shifts | pass, pass (10 chains) | `make checks` in run 47 |
 
 Revision B, from run 36's base database (`make revb`, then `signoff run signoff/goulburn_fmt_revb.toml` and its own checks in the same `make signoff`). Sign-off: SIGNOFF PASS (30 checks) in runs 36 and 37.
 
@@ -134,6 +137,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 - DRC ran without the kit's extra rule sets and without the density rules; neither is judged by `make signoff`. The block carries no metal fill, so the kit's density rules are the chip's, judged on the chip's layout after its fill, which must cover the block's area too. The extra rule sets run as one flat single-thread KLayout run of the kit's `sg13g2_maximal.drc` (`make extra-drc`, run 41); on release 1.3's base and on the grade it had not ended when this was written.
 - `tag_reuse_c12` cannot fail on the RTL before its mend. An edge needs a low cycle before it, so eight buffer takes need 14 cycles, and at 12 channels the hold words leave within 12 cycles. It only shows that the mend keeps the restarts' own words at 12 channels.
+- The mutant `armed` stuck at 1 in the bridge's `req_valid` survives: the core side would carry an access out in every cycle of its request, which no run places across a core event that the access races (`doc/verification.rst`, "Mutants"). It has no test yet.
 - A core reset shorter than its minimum of 32 `clk` cycles can end before the APB side refuses the access in flight, so the core carries the access out again, and a read can return a mix of the values before and after the reset. The minimum lengths exclude this.
 - The bridge's reset views cannot be shown by a two-state simulation. They are judged by `signoff`'s crossing check, and no run places a reset assertion in the setup window of a handshake edge.
 - Two function checks stand outside `signoff`: the 12-channel run, because the mutant check builds the RTL at 16 channels whatever an extra bench defines, and the four-state check, because Verilator has two states. Six of the eight random-start reset runs also run beside it, because its bench holds twelve runs.

@@ -3,11 +3,11 @@ Goulburn-FMT integration notes
 
 Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two floorplans ship, the base and revision B, which differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Each comes in two header formats: as built (format version 1), and metal revision 1 (format version 2), made from the same base layers by a metal-only ECO. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
 
-These notes describe release 1.3 and the 128 MHz grade that release 1.4 adds (see Speed grades). Release 1.3 adds 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and makes metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
+These notes describe release 1.4, which lays every level out again from an RTL mended of three faults (a resync on the half second's first frame, a reused buffer tag, and the bridge's reset views), and the 128 MHz grade (see Speed grades). The block's function at its ports is unchanged apart from the mend, except that an APB access now takes 7 ``apb_pclk`` cycles (9 right after the previous one), where it took 5 to 8. Release 1.3 added 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and made metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
 
-Release 1.3 is commit a322fe8. All four levels are signed off by run 37, ``make signoff`` from a clean checkout of a322fe8 beside the working checkout, which ended with exit 0 and SIGNOFF PASS at ``goulburn_fmt``, ``goulburn_fmt_revb``, ``goulburn_fmt_m1`` and ``goulburn_fmt_revb_m1``. Its figures equal those of run 36 (commit 5c96a23), whose final DEFs of the base and revision B equal run 37's byte for byte. On those databases every level has setup +0.345 ns and hold +0.034 ns at worst (the base's read path and its scan input path), and no pin is over its slew or load limit. Release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
+Release 1.4 is commit 4cbb584. Run 47 built it from a clean checkout and signed off the base, revision B and both metal revisions (``runs/47_signoff.rst``). Run 48 built the 128 MHz grade, which misses setup at slow by 0.196 ns on one path group and is not signed off (``runs/48_grade_signoff.rst``). Release 1.3 is commit a322fe8 (run 37), release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
 
-Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 36's databases of the base and revision B. ``make views check-views`` built and checked the views of all four levels on run 37's databases, and their clock arrivals (1.865, 1.208 and 0.833 ns at slow, typical and fast) equal run 36's.
+Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 47's databases and on run 48's for the grade. Figures of earlier runs that name them describe layouts that release 1.4 replaces, and are kept where a section compares releases or describes a property that the new layout does not change (pins, the power grid, revision B's frozen tree).
 
 Speed grades
 ------------
@@ -38,8 +38,8 @@ The 128 MHz grade (``goulburn_fmt_128``) is a new mask set for a filter bank of 
    :header-rows: 1
 
    * - Figure
-     - ``goulburn_fmt_m1`` (run 37)
-     - ``goulburn_fmt_128`` (run 44)
+     - ``goulburn_fmt_m1`` (run 47)
+     - ``goulburn_fmt_128`` (run 48)
    * - ``clk`` period in ``func``
      - 8.3333 ns
      - 7.8125 ns
@@ -47,19 +47,19 @@ The 128 MHz grade (``goulburn_fmt_128``) is a new mask set for a filter bank of 
      - 75,000, 0 to 74,999
      - 80,000, 0 to 79,999
    * - ``clk`` mean arrival, views (slow, typical, fast)
-     - 1.865, 1.208, 0.833 ns
-     - 1.843, 1.184, 0.808 ns
+     - @@M1_ARRIVAL@@
+     - 1.883, 1.215, 0.833 ns
    * - ``clk`` latest arrival and skew at slow, clock check
-     - 2.425 ns, 0.593 ns
-     - 2.288 ns, 0.490 ns
+     - 2.171 ns, 0.478 ns (the base's tree)
+     - 2.364 ns, 0.525 ns
    * - power in the sustained workload at typical
-     - 38.55 mW
-     - 41.18 mW
+     - @@M1_POWER@@
+     - 41.22 mW
    * - setup and hold slack at worst
-     - +0.345 ns, +0.034 ns
-     - +0.398 ns, +0.046 ns
+     - @@M1_SLACK@@
+     - -0.196 ns (pending), +0.051 ns
 
-The port budgets in ns, the registers, resets and scan are the same in both grades, and the grade's views are built and checked like the others (``make views-g128 check-views-g128``). The grade's tree is its own, so a chip that takes it must balance ``clk`` to the grade's models. Its figures come from the working checkout's build (run 44). The release run of all five levels has not been made yet.
+The port budgets in ns, the registers, resets and scan are the same in both grades, and the grade's views are built and checked like the others (``make views-g128 check-views-g128``). The grade's tree is its own, so a chip that takes it must balance ``clk`` to the grade's models. Its figures come from run 48, in which the grade misses setup at slow by 0.196 ns on 25 endpoints from the buffer filling flags into the word counts (``signoff/pending``), so it is not signed off in release 1.4.
 
 Views
 -----

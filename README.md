@@ -55,19 +55,19 @@ The base, from run 47 (the release run of the mended RTL, `runs/47_signoff.rst`)
 | TopMetal2 | no shape | 0 shapes | `make checks` in run 47 |
 | four-state outputs, scan shift | no unknown, every chain shifts | pass, pass (10 chains) | `make checks` in run 47 |
 
-Revision B, from run 36's base database (`make revb`, then `signoff run signoff/goulburn_fmt_revb.toml` and its own checks in the same `make signoff`). Sign-off: SIGNOFF PASS (30 checks) in runs 36 and 37.
+Revision B, from run 47's base database (`make revb`, then `signoff run signoff/goulburn_fmt_revb.toml --record` and its own checks). Sign-off: SIGNOFF PASS (30 checks).
 
 | Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| frame stream pins | eastern 600 um of the south edge | 67 pins on the south edge, in the order of their registers | run 36, `check-routed-revb` |
-| frame stream budgets in func | 4.4 ns in and out | judged at 4.4 ns; worst `fs_tready` path +1.997 ns typical, +2.618 ns fast, worst output +2.178 ns slow; the ECO's view +0.788 ns setup and +0.074 ns hold | run 36 |
-| cells added, resized or moved | at most 4% of the base's (1,369 of 34,226) | 0 (`signoff` and `make check-frozen`); no antenna diode was needed | run 36 |
-| flops, clock gates, clock buffers | unchanged | unchanged (`make check-frozen`) | run 36 |
-| power in the sustained workload at typical | at most 60 mW | 38.62 mW | run 36 |
-| setup slack, every mode and corner | 0 ns or better | +0.345 ns (func slow, the base's read path), +1.997 ns (typical), +2.618 ns (fast); shift at least +19.1 ns | run 36 |
-| hold slack, every mode and corner | 0 ns or better | +0.034 ns (fast) | run 36 |
-| slew and capacitance | Liberty's and the macros' limits | no pin over | run 36 |
-| other checks | pass | 30 of `signoff`'s checks pass, among them the lock, equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks` passes | run 36 |
+| frame stream pins | eastern 600 um of the south edge | 67 pins on the south edge, in the order of their registers | run 47, `check-routed-revb` |
+| frame stream budgets in func | 4.4 ns in and out | judged at 4.4 ns; worst `fs_tready` path +1.714 ns typical, +2.461 ns fast, worst output +2.285 ns slow | run 47 |
+| cells added, resized or moved | at most 1,369 (4% of release 1.3's 34,226; 4% of this base's 34,530 is 1,381) | 0 in `signoff`'s frozen check; `make check-frozen` counts 1 added cell, the antenna diode `ANTENNA_56`; 98 nets rerouted | run 47 |
+| flops, clock gates, clock buffers | unchanged | unchanged (`frozen`: ports, logic and clock tree, 0 changes) | run 47 |
+| power in the sustained workload at typical | at most 60 mW | 38.23 mW | run 47 |
+| setup slack, every mode and corner | 0 ns or better | +0.178 ns (func slow, the base's read issue path), +1.714 ns (typical), +2.461 ns (fast) | run 47 |
+| hold slack, every mode and corner | 0 ns or better | +0.052 ns (fast) | run 47 |
+| slew and capacitance | Liberty's and the macros' limits | no pin over | run 47 |
+| other checks | pass | 30 of `signoff`'s checks pass, among them the lock, equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks`, `check-frozen` and `check-routed-revb` pass, and their bad inputs fail | run 47 |
 
 The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run` and own checks in the same `make signoff`). Sign-off: SIGNOFF PASS at `goulburn_fmt_m1` (30 checks), SIGNOFF PASS at `goulburn_fmt_revb_m1` (30 checks), in runs 36 and 37.
 
@@ -86,24 +86,22 @@ The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on it
 | routing, antennas, LVS, DRC, IR drop | clean, 3% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% |
 | own checks | pass | `make m1-checks` and `check-routed-m1` pass, and every bad input fails | `make revb-m1-checks` and `check-routed-revb-m1` pass, and every bad input fails |
 
-The 128 MHz grade, from run 44 (`make grade-gds` and `make signoff-128` in the working checkout; `signoff run signoff/goulburn_fmt_128.toml --record`). Sign-off: SIGNOFF PASS (29 checks, the lock among them). The release run has not been made.
+The 128 MHz grade, from run 48 (`make grade-gds` and `make signoff-128 SIGNOFF_ARGS=--record` from a clean checkout of fe26058, `runs/48_grade_signoff.rst`). Sign-off: SIGNOFF FAIL on one item, setup at slow, which stands in `signoff/pending` (28 other checks pass, the lock among them). The grade is therefore not signed off in release 1.4.
 
 | Target | Limit | `goulburn_fmt_128` | Run, check |
 |---|---|---|---|
-| frame rate and `fs_tready` in the sustained workload at 7.8125 ns | 1 frame per 1,600 cycles, 60% | 1,600 cycles, 60% | run 44 |
-| power in the sustained workload at typical | at most 60 mW | 41.18 mW (clock network 13.77, sequential 19.96, combinational 5.19, macros 2.26) | run 44 |
-| bench, mutants, coverage on the grade's copy | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12 runs; 28 of 30 and 19 of 20; 100% lines, 99.6% branches | run 44 |
-| header change and epochs per second | format version 2, 80,000 epochs | `equiv` and `rtl` against the copy's RTL pass; `make grade-128-bad` fails on the wrap without the define and on the version with the base's RTL | run 44 |
-| cells | at most 56,000 | 24,394 at synthesis, 22,904 logic cells placed (buffers and ties aside) | run 44 |
-| die area, utilization at floorplan | 2,616,000 um2; near 52% | 2,615,312 um2 (frozen outline); 51.02% | run 44, `check-routed` |
-| setup slack, every mode and corner | 0 ns or better | +0.398 ns (func slow, read mux select into `beat_data[31]`), +2.244 ns (typical), +3.040 ns (fast); shift at least +18.9 ns | run 44 |
-| hold slack, every mode and corner | 0 ns or better | +0.046 ns (fast, `pfb_a_data[0]`), +0.098 ns typical, +0.191 ns slow | run 44 |
-| clock insertion delay, `clk` | at most 2.7 ns | 2.288 ns slow, 1.442 ns typical, 0.889 ns fast | `make checks` in run 44 |
-| clock skew, `clk` | at most 0.6 ns (aim 0.5) | 0.490 ns slow, 0.313 ns typical, 0.196 ns fast | `make checks` in run 44 |
-| slew and capacitance | Liberty's and the macros' limits; clock slew 150 ps at typical | no pin over; clock slew 110.2 ps | run 44 |
-| static IR drop | 3% per rail | 0.100% on VDD (1.20 mV), 0.093% on VSS (1.12 mV) | run 44 |
-| routing, antennas, LVS, main DRC deck | clean | 0 violations, 0 antenna violations, LVS pass, no marker | run 44 |
-| spares, scan, TopMetal2, four-state | the base's plan | 660 in 44 clusters (reach 225 um), 10 chains shift, 0 shapes, pass | `make checks`, `check-routed` in run 44 |
+| frame rate and `fs_tready` in the sustained workload at 7.8125 ns | 1 frame per 1,600 cycles, 60% | 1,600 cycles, 60% | run 48 |
+| power in the sustained workload at typical | at most 60 mW | 41.22 mW (clock network 13.80, sequential 20.09, combinational 5.07, macros 2.26) | run 48 |
+| bench, mutants, coverage on the grade's copy | all pass; 26 of 30 and 14 of 20; 90% | 12 of 12 runs and the resync runs; 28 of 30 and 20 of 20; 100% lines, 99.6% branches | run 48 |
+| cells | at most 56,000 | 24,893 at synthesis, 23,328 logic cells, 34,579 placed | run 48 |
+| die area | 2,616,000 um2 | 2,615,312 um2 (frozen outline) | run 48 |
+| setup slack, every mode and corner | 0 ns or better | **-0.196 ns** (func slow, 25 endpoints from `u_epoch_ctrl.buffer_filling[0]` into the buffer word counts, pending), +2.251 ns (typical), +2.941 ns (fast); shift at least +17.9 ns | run 48 |
+| hold slack, every mode and corner | 0 ns or better | +0.051 ns (fast, bank 2 write data into bank 3's `A_DIN[0]`), +0.074 ns typical, +0.096 ns slow | run 48 |
+| clock insertion delay, `clk` | at most 2.7 ns | 2.364 ns slow | `make checks` in run 48 |
+| clock skew, `clk` | at most 0.6 ns (aim 0.5) | 0.525 ns slow | `make checks` in run 48 |
+| slew and capacitance | Liberty's and the macros' limits; clock slew 150 ps at typical | no pin over; clock slew 119.8 ps | run 48 |
+| static IR drop | 3% per rail | 0.112% on VDD (1.35 mV), 0.092% on VSS (1.10 mV) | run 48 |
+| routing, antennas, LVS, main DRC deck | clean | 0 violations, 0 antenna violations, LVS pass, no marker | run 48 |
 
 ## RTL
 

@@ -51,3 +51,32 @@ The ECO found -0.48 ns before its repair on the extracted view, upsized ten cloc
      - +0.211, +0.107, +0.053 ns
 
 Other figures: 38.16 mW in the sustained workload at typical (clock network 12.30, sequential 18.70, combinational 5.03, macros 2.13), static IR drop 0.085% on VDD and 0.072% on VSS, clock slew 130.6 ps at typical, 24,864 cells at synthesis (23,298 logic cells), 34,530 placed, 0 router, antenna, DRC and LVS faults. Mutants 28 of 30 (survivors: ``u_input_a.beat_phase`` never reset, as before, and ``u_apb_bridge.armed`` stuck at 1), control 20 of 20, coverage 100% of lines and 99.6% of branches.
+
+Revision B and the metal revisions
+----------------------------------
+
+``make revb`` and ``make m1`` ran beside the base's sign-off and were done 6,205 s after the restore.
+
+- ``goulburn_fmt_revb``: ``SIGNOFF PASS goulburn_fmt_revb: 30 passed``. 0 cells added, removed, resized or moved in ``signoff``'s frozen check (``make check-frozen`` counts one added cell, the antenna diode ``ANTENNA_56``), 98 nets rerouted, setup +0.178 ns at slow (+1.714 ns typical, +2.461 ns fast on ``fs_tready``), hold +0.052 ns, 38.23 mW. ``revb-checks``, ``check-frozen`` and ``check-routed-revb`` passed, and their bad inputs failed.
+- ``goulburn_fmt_m1``: ``SIGNOFF FAIL goulburn_fmt_m1 (not signed off): 29 passed; failed: antenna``. The patch used 27 spares and touched 73 nets. Its detailed route ended with 0 violations, but the antenna check left two nets, which the ECO's three jumper rounds did not clear:
+
+  .. code-block:: text
+
+     m1 eco.tcl: antenna round 3 on 2 nets: m1_eco_valid_far m1_eco_beat2_far
+     fail nets: 2 nets break an antenna rule: m1_eco_valid_far on Metal3 at spare_r1_c11_buf_8_13/A
+          (ratio 203.21, at most 200.00), m1_eco_beat2_far on Metal3 at spare_r1_c10_buf_8_13/A (ratio 254.41, at most 200.00)
+
+  In release 1.3 the same patch needed no round. The new base's spares stand where they stood, but the sources and the cut registers moved with the new placement, so the two long runs end on their buffers with more Metal3. Every other check passed: setup +0.163 ns, hold +0.053 ns, 38.17 mW, equivalence and ``rtl`` against the patched RTL, frozen with 0 cells changed and 109 nets rerouted. The miss stands in ``signoff/pending``. A spare buffer part-way along each run, or jumpers with a wider margin, would be the next attempts; neither was tried.
+- ``goulburn_fmt_revb_m1``: its ECO left the same two nets after three rounds. Its sign-off had not ended when this record was written.
+
+Views
+-----
+
+``make views-base check-views-base views-revb check-views-revb views-m1 check-views-m1`` on run 47's databases and ``make views-g128 check-views-g128`` on run 48's all ended ``VERDICT views_* PASS``. The base's and the metal revision's mean ``clk`` arrivals are 1.753, 1.127 and 0.771 ns at slow, typical and fast.
+
+Not checked
+-----------
+
+- Run 47 is not one uninterrupted ``make signoff``. The levels after the base's ECO were rebuilt in the run's work area at commit 4cbb584 by the same targets, and the grade in a clean checkout of fe26058 (run 48).
+- The extra DRC rule sets and the density rules were not run.
+- ``runs/signoff.csv`` holds the rows that run 47 and run 48 recorded. The rows of ``goulburn_fmt_revb_m1`` are still release 1.3's.

@@ -45,5 +45,5 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 44,128 MHz grade routed and signed off in the working checkout,0.398,0,0.046,0,0,757550,SIGNOFF PASS at goulburn_fmt_128 (29 checks); two ECO rounds with 4 wide clock leaves upsized; clock slew 110 ps; skew 0.490 ns and insertion 2.288 ns at slow; 41.18 mW; own checks pass and fail on their bad inputs; runs/signoff.csv row recorded
 45,mended RTL (function level; no layout),,,,,,,pps_half and tag_reuse fail on release 1.3's RTL and pass on the mend; tag_reuse_c12 passes on both; the synchroniser entry for the reset views fails release 1.3's synthesis with 4 unlisted crossings and passes the mend; fault check 3 of 3; mutants 29 of 30 and 20 of 20
 46,mended base and grade (development builds from clean checkouts),,,,114,,,base failed global route with 114 gcells over at 0.65/0.5/0.15/0.15; 0 at the grade's 0.6/0.3/0.15/0.05 which is now the base's setting; second build routed with 0 violations; ECO 6 hold buffers and 160 nets; skew 0.511 ns and insertion 2.169 ns at slow; not signed off
-47,routed (make signoff from a clean checkout of 5574696; finished at 4cbb584 in the same work area),0.176,0,0.053,0,0,767390 (56%),release run of 1.4; the grade's ECO stopped with EST-0104 and the base missed clock slew at typical (167.91 ps); both mended (fe26058 and 4cbb584) and the levels rebuilt from the base's ECO; SIGNOFF PASS at goulburn_fmt (30 checks with faults 3 of 3) and goulburn_fmt_revb (30); skew 0.478 ns at slow; 38.16 mW
+47,routed (make signoff from a clean checkout of 5574696; finished at 4cbb584 in the same work area),0.176,0,0.053,0,0,767390 (56%),release run of 1.4; the grade's ECO stopped with EST-0104 and the base missed clock slew at typical (167.91 ps); both mended (fe26058 and 4cbb584) and the levels rebuilt from the base's ECO; SIGNOFF PASS at goulburn_fmt (30 checks with faults 3 of 3) and goulburn_fmt_revb (30); goulburn_fmt_m1 and goulburn_fmt_revb_m1 fail antenna on two patch nets (ratios 203 and 254); skew 0.478 ns at slow; 38.16 mW
 48,128 MHz grade routed (grade branch from a clean checkout of fe26058),-0.196,-2.584,0.051,0,0,762250,SIGNOFF FAIL on setup at slow only (25 endpoints from u_epoch_ctrl.buffer_filling[0] into the word counts through undersized fanout buffers); pending row; 41.22 mW; skew 0.525 ns; views pass

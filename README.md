@@ -9,7 +9,7 @@ Release 1.4 mends three faults of the RTL and lays every level out again from th
 - The mend (commits 1e9117d, 7fa6523 and 5574696, `runs/45_rtl_mend.rst`). A resync whose edge falls on the first bank frame of epoch 37,500 now steps the seconds count, as the specification states. A corner-turn hold word whose buffer has been taken again is dropped at the next edge, so eight resyncs on consecutive bank frames can no longer bring its tag back and have the restarted epoch lose its last words. Each side of the APB bridge sees the other side's reset as a level through a two-register synchronizer that only its own reset clears, and the request and the acknowledge rise a cycle after the holds that they qualify, so a reset of either domain can no longer split an access. The resync runs `pps_half` and `tag_reuse` failed before the mend and pass after it, the crossing check's narrowed entry flags release 1.3's reset views, and `signoff`'s fault check puts each fault back and sees it caught.
 - The layout. The base is built again from the mended RTL. Its global route takes the grade's adjustments, since the hold-word checks left 114 gcells of overflow in the inner channel at the old ones (`runs/46_mended_base_route.rst`), and its ECO upsizes clock leaves wider than 350 um, as the grade's does, since one leaf missed the clock slew limit at typical by 18 ps (`runs/47_signoff.rst`). Revision B and both metal revisions are made again from it by the same ECO scripts and patches as in release 1.3, so no script or patch of an earlier ECO became unneeded. The held route of run 38 (`M1_ROUTE=held`, `make check-splice`) stays outside the build and CI as before. It ran at commit 20a079c on run 36's databases and has not been run on this release's.
 - The 128 MHz grade is a new mask set in the base's outline, macro plan and pin plan, with the frame stream on the east edge. Its RTL is the mended RTL with metal revision 1's patches in a copy (`make grade-128`, `build/grade/128`) at 80,000 epochs a second, so it sends header format version 2 (`doc/specification.rst`, "128 MHz grade"). It is a full implementation in the flow variant `g128` (`flow/config_128.mk`, `flow/grade.mk`), with the capture registers placed at their macro pins (runs 39 to 44).
-- Release 1.4 is commit 4cbb584. Run 47 signed off the base, revision B and both metal revisions, and run 48 the grade (`runs/47_signoff.rst`, `runs/48_grade_signoff.rst`). The base ended SIGNOFF PASS (30 checks, the lock and the fault check among them) with its own checks passing and failing on their bad inputs. The other levels' results are in the records.
+- Release 1.4 is commit 4cbb584, and it is signed off in part. Run 47 built the levels from a clean checkout and ended SIGNOFF PASS at `goulburn_fmt` (30 checks, the lock and the fault check among them) and `goulburn_fmt_revb` (30 checks), with every own check passing and failing on its bad input (`runs/47_signoff.rst`). The metal revisions pass every check but `antenna`: the patch's two long nets to spare `sg13g2_buf_8` inputs end at antenna ratios of 203 and 254 against 200 after the ECO's three jumper rounds, on both revisions. The 128 MHz grade (run 48, `runs/48_grade_signoff.rst`) passes every check but setup at slow, which it misses by 0.196 ns on the buffer filling flags that the hold-word checks now also load. These three items stand in `signoff/pending`, so those levels are not signed off.
 - Release 1.3 is commit a322fe8 (run 37), release 1.2 is commit ab70077 (run 33) and release 1.1 is commit 100567a. Each builds from its own checkout with `make signoff`.
 
 ![Routed layout of the base, run 47](runs/route_layout.png)
@@ -69,22 +69,21 @@ Revision B, from run 47's base database (`make revb`, then `signoff run signoff/
 | slew and capacitance | Liberty's and the macros' limits | no pin over | run 47 |
 | other checks | pass | 30 of `signoff`'s checks pass, among them the lock, equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks`, `check-frozen` and `check-routed-revb` pass, and their bad inputs fail | run 47 |
 
-The metal revisions, from run 36 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run` and own checks in the same `make signoff`). Sign-off: SIGNOFF PASS at `goulburn_fmt_m1` (30 checks), SIGNOFF PASS at `goulburn_fmt_revb_m1` (30 checks), in runs 36 and 37.
+The metal revisions, from run 47 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run --record` and own checks). `goulburn_fmt_m1` ended SIGNOFF FAIL with 29 checks passing and `antenna` failing, which stands in `signoff/pending`. `goulburn_fmt_revb_m1` was still in its sign-off when this was written; its ECO left the same two antenna nets.
 
-| Target | Limit | `goulburn_fmt_m1` (on the base) | `goulburn_fmt_revb_m1` (on revision B) |
-|---|---|---|---|
-| header change | word 5 bit 31 invalid flag, format version 2 | `equiv` against the patched RTL's synthesis (100 of 100 outputs) and `rtl` against the patched RTL pass | `equiv` against the patched RTL's synthesis (100 of 100 outputs) and `rtl` against the patched RTL pass |
-| bench on the patched RTL | all pass; one frame per 1,600 cycles at 60% ready | 12 of 12, 1,600 cycles, 60% | 12 of 12, 1,600 cycles, 60% |
-| mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 28 of 30 and 19 of 20; 100% lines, 99.6% branches | 28 of 30 and 19 of 20; 100% lines, 99.6% branches |
-| spares used | from the base's 660 | 27 (26 gates and one tap buffer) | 27 (26 gates and one tap buffer) |
-| cells added, removed, resized or moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| layers changed (shapes) | TopVia1 and TopMetal1 held | Metal1 and Via1 69, Metal2 91, Via2 and Metal3 72, Via3 and Metal4 30, Via4 and Metal5 8; TopVia1 and TopMetal1 0 (115 nets rerouted, 73 of them touched by the patch) | Metal1 and Via1 66, Metal2 81, Via2 and Metal3 67, Via3 and Metal4 27, Via4 and Metal5 8; TopVia1 and TopMetal1 0 (105 nets rerouted) |
-| setup slack, every mode and corner | 0 ns or better | +0.345 ns (func slow, the base's read path), +3.228 ns (typical), +3.717 ns (fast) | +0.345 ns (func slow), +1.998 ns (typical), +2.618 ns (fast) |
-| slack into the patched registers at slow | 0 ns or better | +0.884 ns at `header_beat[63]` (+0.945 ns before), +1.505 and +2.077 ns at bits 25 and 24, over +8.5 ns at `rdata_hold` | the patch of the base, on revision B's layout |
-| hold slack, every mode and corner | 0 ns or better | +0.034 ns (fast) | +0.034 ns (fast) |
-| power in the sustained workload at typical | at most 60 mW | 38.55 mW | 38.63 mW |
-| routing, antennas, LVS, DRC, IR drop | clean, 3% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% | 0 router violations, 0 antenna violations, LVS and the main DRC deck pass, 0.097% |
-| own checks | pass | `make m1-checks` and `check-routed-m1` pass, and every bad input fails | `make revb-m1-checks` and `check-routed-revb-m1` pass, and every bad input fails |
+| Target | Limit | `goulburn_fmt_m1` (on the base) |
+|---|---|---|
+| header change | word 5 bit 31 invalid flag, format version 2 | `equiv` against the patched RTL's synthesis (100 of 100 outputs, 7,789 registers) and `rtl` against the patched RTL pass |
+| bench on the patched RTL | all pass; one frame per 1,600 cycles at 60% ready | 12 of 12 and the resync runs, 1,600 cycles, 60% |
+| mutants, coverage on the patched RTL | 26 of 30 and 14 of 20; 90% | 28 of 30 and 20 of 20; 100% lines, 99.6% branches |
+| spares used | from the base's 660 | 27 (26 gates and one tap buffer), 73 nets touched |
+| cells added, removed, resized or moved | 0 | 0, 0, 0, 0 (`frozen`, 109 nets rerouted) |
+| layers | TopVia1 and TopMetal1 held | held (`frozen`); Metal1 to Metal5 change |
+| antennas | no net over its ratio | **2 nets over** on Metal3 at spare `sg13g2_buf_8` inputs: `m1_eco_valid_far` 203.21 and `m1_eco_beat2_far` 254.41 against 200, after three jumper rounds (pending) |
+| setup slack, every mode and corner | 0 ns or better | +0.163 ns (func slow, the base's read issue path), +2.934 ns (typical), +3.672 ns (fast) |
+| hold slack, every mode and corner | 0 ns or better | +0.053 ns (fast) |
+| power in the sustained workload at typical | at most 60 mW | 38.17 mW |
+| routing, LVS, DRC, IR drop | clean, 3% | 0 router violations, LVS and the main DRC deck pass, 0.085% |
 
 The 128 MHz grade, from run 48 (`make grade-gds` and `make signoff-128 SIGNOFF_ARGS=--record` from a clean checkout of fe26058, `runs/48_grade_signoff.rst`). Sign-off: SIGNOFF FAIL on one item, setup at slow, which stands in `signoff/pending` (28 other checks pass, the lock among them). The grade is therefore not signed off in release 1.4.
 

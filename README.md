@@ -116,7 +116,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 - `make model` runs the reference model's self-test, and `make cases` regenerates the testbench's vectors and checks them against the model. `make eco-m1` does the same for the patched copy in `build/eco/m1`, and `make eco-m1-bad` shows its vectors failing the unpatched RTL.
 - `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and `make gds` run the flow's stages into `build/flow`, and `make spare-image` draws the spare clusters on the placed database. `make channel-usage` measures the inner channel's global-route usage by layer. `make power-report POWER_STAGE=4_cts` estimates a stage's power at typical with the activity of an earlier sign-off run (`POWER_ACTIVITY`), to judge a clock tree before routing.
 - `make revb`, `make m1` and `make revb-m1` build revision B and the two metal revisions from the base's final database in flow variants of `build/flow`. `M1_ROUTE=held` routes the metal revisions by the held route of run 38, a trial that is not signed off and stops with an error on this design; `make check-splice` and `make check-splice-bad` test the splice that it uses on the base's routed database.
-- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). The 128 MHz grade's build, sign-off and checks run in a branch of their own beside all of these from the start; that whole run has not been timed yet (the grade alone took about 100 minutes to GDS and 25 minutes of sign-off in run 44). It runs outside CI. In run 37 it took 180 minutes at 8 threads: 81 to the base's GDS, 118 to the end of the base's sign-off and of the builds of revision B and the base's metal revision beside it, and 180 to the end of the other three sign-offs. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
+- `make signoff` rebuilds the base from a clean `build/flow` to GDS, then runs the base's sign-off and own checks beside the builds of revision B and the base's metal revision, and then revision B's and the metal revisions' sign-off and checks, two branches at a time at 8 threads each (logs in `build/signoff/logs`). The 128 MHz grade's build, sign-off and checks run in a branch of their own beside all of these from the start. In run 47 the base's GDS took 90 minutes beside the grade's branch, and the grade alone took 9,211 s to the end of its sign-off and checks in run 48; no uninterrupted run of all five levels has been timed. It runs outside CI. In run 37 (four levels) it took 180 minutes at 8 threads. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, against which later full runs are compared. `signoff run ... -D flow=DIR` judges a copy of the flow's work area.
 - `make checks` runs the project's own checks on the routed layout (clock insertion and skew, four-state simulation, scan shift, TopMetal2) and `make checks-bad` shows each one failing on its bad input. `make check-routed` runs the floorplan and spare check on the placed and routed databases, `make revb-checks`, `make m1-checks`, `make revb-m1-checks` and the matching `check-routed-*` targets the same on the other levels, and `make check-frozen` compares every flop, clock gate and clock buffer of revision B with the base; the checks have `-bad` targets.
 - `make grade-128` builds the 128 MHz grade's copy with its own vectors, `make grade-128-function` runs its bench under `signoff`, and `make grade-128-bad` shows its vectors failing on a build without the grade's epoch count and on the base's header. `make grade-gds` builds the grade to GDS in the variant `g128`, `make early-128` judges its synthesis, and `make signoff-128` runs its sign-off and own checks. `make extra-drc EXTRA_DRC_VARIANT=base` (or `g128`) runs the kit's extra DRC rule sets, which take hours, outside `make signoff`.
 - `make views` builds the hand-off views of the five levels into `build/views` (GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three corners, SDC of both modes), and `make check-views` reads them against the netlist.
@@ -141,7 +141,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 - Resets shorter than their specified minimum also pass the random-start runs, so those runs do not show that the minimum lengths are needed (`doc/verification.rst`).
 - The views' timing model logs of release 1.1 reported 490 drivers without parasitics, 488 of them clock-tree dummy loads. Release 1.2's tree has no dummy loads.
 - The ECO's `repair_design` left two nets that were over their load limit in the stage's own extracted view (run 26); such drivers are now buffered by a load split before it (`flow/eco.tcl`, run 27). A slew miss of that kind has no such step; none was left in run 33, whose worst slew is 2.413 ns against 2.507 ns.
-- The clock skew of `clk` at slow is 0.593 ns in run 36 against the 0.6 ns limit (0.499 ns in run 33), measured by the project's own check; the tree was not rebalanced after the spares came in.
+- The grade's clock skew of `clk` at slow is 0.525 ns (run 48), inside the 0.6 ns limit but above the 0.5 ns aim. The base's is 0.478 ns (run 47).
 - The metal revisions change Metal1 to Metal5: the incremental route moves nets that the patch did not touch, the clock trunk `clk_tap_2_clk` among them, to clear its own violations. A held route on Metal1 to Metal3 with every other net fixed (`M1_ROUTE=held`, run 38) did not close: its last round left a clock net against a spare's tie, and it reroutes seven touched nets whose own wiring uses Metal4 and Metal5, which still changes those masks (12 shapes against 38). Keeping the touched nets' old wiring and routing only the new branches was not tried. The aim of a change on Metal1 to Metal3 alone is missed by all three methods tried.
 - The flow's power estimate before routing (`make power-report`) matches pins by name to an earlier sign-off's activity, so the gates that run 29 did not have kept the tool's default activity; only sign-off's figure is measured.
 - Dynamic supply drop is not analysed. The decap cells (0.50 nF) are sized from the clock network's switched capacitance, not from a drop target.

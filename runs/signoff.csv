@@ -62,17 +62,17 @@ goulburn_fmt_revb,timed_endpoints,45784
 goulburn_fmt_revb,wire_length_um,2.42232e+06
 goulburn_fmt_revb_m1,bench_frame_cycles,1600
 goulburn_fmt_revb_m1,bench_ready_pct,60
-goulburn_fmt_revb_m1,cell_area_um2,762208
+goulburn_fmt_revb_m1,cell_area_um2,767395
 goulburn_fmt_revb_m1,cells_changed,0
 goulburn_fmt_revb_m1,core_area_um2,2.5201e+06
 goulburn_fmt_revb_m1,die_area_um2,2.61531e+06
-goulburn_fmt_revb_m1,excepted_endpoints,15664
+goulburn_fmt_revb_m1,excepted_endpoints,15666
 goulburn_fmt_revb_m1,exceptions,14
-goulburn_fmt_revb_m1,hold_slack_ns,0.033768
+goulburn_fmt_revb_m1,hold_slack_ns,0.051931
 goulburn_fmt_revb_m1,max_delays_ns,165
 goulburn_fmt_revb_m1,period_ns,8.3333
-goulburn_fmt_revb_m1,power_mw,38.628
-goulburn_fmt_revb_m1,setup_slack_ns,0.345331
-goulburn_fmt_revb_m1,synth_cells,24606
-goulburn_fmt_revb_m1,timed_endpoints,45749
-goulburn_fmt_revb_m1,wire_length_um,2.47506e+06
+goulburn_fmt_revb_m1,power_mw,38.2406
+goulburn_fmt_revb_m1,setup_slack_ns,0.179798
+goulburn_fmt_revb_m1,synth_cells,24933
+goulburn_fmt_revb_m1,timed_endpoints,45784
+goulburn_fmt_revb_m1,wire_length_um,2.43106e+06

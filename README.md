@@ -69,7 +69,7 @@ Revision B, from run 47's base database (`make revb`, then `signoff run signoff/
 | slew and capacitance | Liberty's and the macros' limits | no pin over | run 47 |
 | other checks | pass | 30 of `signoff`'s checks pass, among them the lock, equivalence against the base's netlist, frozen, routing, LVS and the main DRC deck; `make revb-checks`, `check-frozen` and `check-routed-revb` pass, and their bad inputs fail | run 47 |
 
-The metal revisions, from run 47 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run --record` and own checks). `goulburn_fmt_m1` ended SIGNOFF FAIL with 29 checks passing and `antenna` failing, which stands in `signoff/pending`. `goulburn_fmt_revb_m1` was still in its sign-off when this was written; its ECO left the same two antenna nets.
+The metal revisions, from run 47 (`make m1` on its base and `make revb-m1` on its revision B, then each level's `signoff run --record` and own checks). `goulburn_fmt_m1` ended SIGNOFF FAIL with 29 checks passing and `antenna` failing, which stands in `signoff/pending`. `goulburn_fmt_revb_m1` ended the same way (29 checks passing, `antenna` failing on the same two nets, ratios 203.21 and 254.91).
 
 | Target | Limit | `goulburn_fmt_m1` (on the base) |
 |---|---|---|

@@ -69,7 +69,7 @@ Revision B and the metal revisions
   In release 1.3 the same patch needed no round. The new base's spares stand where they stood, but the sources and the cut registers moved with the new placement, so the two long runs end on their buffers with more Metal3. Every other check passed: setup +0.163 ns, hold +0.053 ns, 38.17 mW, equivalence and ``rtl`` against the patched RTL, frozen with 0 cells changed and 109 nets rerouted. The miss stands in ``signoff/pending``. A spare buffer part-way along each run, or jumpers with a wider margin, would be the next attempts; neither was tried.
 - ``goulburn_fmt_revb_m1``: its ECO left the same two nets after three rounds (ratios 203.21 and 254.91), and its sign-off ended ``SIGNOFF FAIL goulburn_fmt_revb_m1 (not signed off): 29 passed; failed: antenna``.
 
-The metal revision of the base passed ``m1-checks`` and ``check-routed-m1``.
+Both metal revisions passed their own checks (``m1-checks``, ``check-routed-m1``, ``revb-m1-checks``, ``check-routed-revb-m1``), and the bad inputs failed. The continuation ended 10,585 s after the restore, with the two metal revisions' sign-offs as its only failures.
 
 Views
 -----
@@ -82,4 +82,3 @@ Not checked
 - Run 47 is not one uninterrupted ``make signoff``. The levels after the base's ECO were rebuilt in the run's work area at commit 4cbb584 by the same targets, and the grade in a clean checkout of fe26058 (run 48).
 - The extra DRC rule sets and the density rules were not run.
 - ``runs/signoff.csv`` holds the rows that run 47 and run 48 recorded.
-- The own checks of ``goulburn_fmt_revb_m1`` (``revb-m1-checks``, ``check-routed-revb-m1``) had not run when this record was written.

@@ -3,7 +3,7 @@ Goulburn-FMT integration notes
 
 Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 733.32 um in IHP SG13G2, with its origin at the lower left corner of the die. Two floorplans ship, the base and revision B, which differ only in the side of the frame stream pins (``fs_*``) and in its port budget. Each comes in two header formats: as built (format version 1), and metal revision 1 (format version 2), made from the same base layers by a metal-only ECO. Revision B is an ECO on the base's routed database, so its function, clock tree and flops are those of the base.
 
-These notes describe release 1.4, which lays every level out again from an RTL mended of three faults (a resync on the half second's first frame, a reused buffer tag, and the bridge's reset views), and the 128 MHz grade (see Speed grades). The block's function at its ports is unchanged apart from the mend, except that an APB access now takes 7 ``apb_pclk`` cycles (9 right after the previous one), where it took 5 to 8. Release 1.3 added 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and made metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
+These notes describe release 1.4, which lays every level out again from an RTL mended of three faults (a resync on the half second's first frame, a reused buffer tag, and the bridge's reset views), and the 128 MHz grade (see Speed grades). The block's function at its ports is unchanged apart from the mend and the length of an APB access, which the specification's "Registers and the bridge" gives. Release 1.3 added 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and made metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
 
 Release 1.4 is commit 4cbb584. Run 47 built it from a clean checkout and signed off the base and revision B (``runs/47_signoff.rst``). The metal revisions pass every check but ``antenna``, on two nets of the patch that end at ratios of 203 and 254 against 200, and are not signed off. Run 48 built the 128 MHz grade, which misses setup at slow by 0.196 ns on one path group and is not signed off (``runs/48_grade_signoff.rst``). Release 1.3 is commit a322fe8 (run 37), release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
 

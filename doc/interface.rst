@@ -86,7 +86,7 @@ Filter bank (``clk``, north edge)
      - 3.6 ns
      - stream B samples, as stream A
 
-Lane i of a beat with phase p carries channel (p + i) mod ``CHANNELS``. The streams have no ready. The bank sends both streams in the same cycles with the same phase, and advances the phase by 8 modulo ``CHANNELS`` from one beat to the next. At 16 channels a beat comes in every cycle. At 12 channels beats come on three cycles out of four on average. Any other beat pattern is an interface fault and is handled as described under "Beat faults" in the specification.
+Lane i of a beat with phase p carries channel (p + i) mod ``CHANNELS``. The streams have no ready. The bank sends both streams in the same cycles with the same phase, and advances the phase by 8 modulo ``CHANNELS`` from one beat to the next. At 16 channels a beat comes in every cycle. At 12 channels beats come on three cycles out of four on average. Gaps (cycles with neither stream valid) may fall in any pattern and only delay the samples. A beat that breaks the phase or valid rules is an interface fault and is handled as described under "Beat faults" in the specification.
 
 Timing block (``clk``, south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +341,7 @@ The header comes in two versions. The base and revision B as built send version 
      - missing 1PPS: a second began with no 1PPS edge since the last frame
    * -
      - 1
-     - resync: an off-time 1PPS edge restarted the epochs since the last frame
+     - resync: an off-time 1PPS edge restarted the epochs since the last frame. It is not set for a resync whose epoch a cleared ``ENABLE`` abandoned.
    * -
      - 2
      - dropped: an epoch was dropped since the last frame
@@ -490,9 +490,9 @@ The event counters in ``EVENTS0`` and ``EVENTS1`` wrap at 65,536. Each ``STATUS`
 Control fields
 ~~~~~~~~~~~~~~
 
-- ``ENABLE`` starts the formatter. After it is set, the first good beat locks the expected phase (``LOCKED``), and the first 1PPS edge after that starts epoch 0 (``RUNNING``). A 1PPS that is already high when ``ENABLE`` is set is not an edge. Clearing ``ENABLE`` takes effect at the next bank frame: the epoch in progress is abandoned, ``RUNNING`` clears, and a frame already complete is still sent. ``LOCKED`` clears at the bank frame after that, once every channel has closed its second. Beats in between are still judged against the old lock, so a bank that restarts at another phase in that window, with ``ENABLE`` already set again, can count up to two beat faults.
-- ``COMMIT`` set by software asks for the shadow thresholds to be applied. It reads 1 until the next epoch start takes the set, and then clears by itself. Writing 0 to it has no effect. ``COMMIT_PENDING`` in ``STATUS`` shows the same bit.
-- ``TIME_LOAD`` set by software asks for the next epoch start to take its seconds count from ``SEC_LOAD`` and its epoch number from ``EPOCH_LOAD``. It clears by itself when taken. ``EPOCH_LOAD`` values of 75,000 and more are taken as 74,999.
+- ``ENABLE`` starts the formatter. After it is set, the first good beat locks the expected phase (``LOCKED``), and the first 1PPS edge after that starts epoch 0 (``RUNNING``). A 1PPS that is already high when ``ENABLE`` is set is not an edge. Clearing ``ENABLE`` takes effect at the next bank frame: the epoch in progress is abandoned, ``RUNNING`` clears, and a frame already complete is still sent. ``LOCKED`` clears at the bank frame after that, once every channel has closed its second. While no epoch runs, ``LOCKED`` clears at the next bank frame. Beats in between are still judged against the old lock, so a bank that restarts at another phase in that window, with ``ENABLE`` already set again, can count up to three beat faults.
+- ``COMMIT`` set by software asks for the shadow thresholds to be applied. It reads 1 until the next epoch start takes the set, and then clears by itself. Writing 0 to it has no effect. ``COMMIT_PENDING`` in ``STATUS`` shows the same bit. After reset the applied set holds the reset thresholds (0x20).
+- ``TIME_LOAD`` set by software asks for the next epoch start to take its seconds count from ``SEC_LOAD`` and its epoch number from ``EPOCH_LOAD``. It clears by itself when taken. Writing 0 to it has no effect. ``EPOCH_LOAD`` values of 75,000 and more are taken as 74,999.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,6 +501,6 @@ Outcomes where requests meet
 - A write of 1 to ``COMMIT`` or ``TIME_LOAD`` in the same cycle as the epoch start that takes the previous request is a new request, which the next epoch start takes.
 - A threshold write reaches the shadow set at once. If it lands while ``COMMIT`` is pending, it is part of the set that the next epoch start applies. The copy into the applied set happens up to four ``clk`` cycles after the epoch start clears ``COMMIT``, so a write in that window may or may not be part of that set. Software waits for ``COMMIT`` to read 0 before it writes the next set.
 - Every channel of a frame uses one threshold set. A channel switches to a new set at its own first sample of the epoch that applies it.
-- A ``COUNT_A``, ``COUNT_B`` or ``COUNT_SECOND`` read returns the counts of the last complete second. At a second's start each channel takes its snapshot at its own first sample of the new second, within two beats of the others, and ``COUNT_SECOND`` changes in the same window. Reads of ``COUNT_SECOND`` before and after a group of count reads that return the same value show that the group belongs to one second.
+- A ``COUNT_A``, ``COUNT_B`` or ``COUNT_SECOND`` read returns the counts of the last complete second. At a second's start each channel takes its snapshot at its own first sample of the new second, within two beats of the others, and ``COUNT_SECOND`` changes in the same window. Reads of ``COUNT_SECOND`` before and after a group of count reads that return the same value show that the group belongs to one second. This fails where two seconds in a row carry one label, after a resync that keeps the seconds count and at the first epoch after ``ENABLE`` is set.
 - ``SECONDS``, ``EPOCH`` and ``SEQUENCE`` are read at any time. The order of such a read and an epoch start in the same cycle is free.
 - A reset during an access: see Resets.

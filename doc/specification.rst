@@ -115,7 +115,7 @@ Missing, extra and displaced edges
 
 - A wrap with no edge since the previous wrap or start sets ``MISSING`` in ``STATUS``, counts a missing second and sets the missing flag of the epoch that starts at the wrap. The count goes on.
 - An edge whose first bank frame is not the wrap frame is off time. It abandons the epoch in progress at that frame, which is never sent, and restarts the epochs from that frame with epoch number 0. This is a resync. It sets ``RESYNC``, counts a resync and sets the resync flag of the new epoch.
-- A resync steps the seconds count by one if the abandoned epoch number was 37,500 or more, and leaves it unchanged otherwise. At an edge on the first bank frame of an epoch, the epoch before it is complete and sent, and the epoch that would have started there counts as the abandoned one, so an edge on the first frame of epoch 37,500 gives S + 1. The new second is then labelled by the nearest second. An edge one bank frame early (epoch 74,999 abandoned) and an edge one bank frame late (epoch 0 abandoned, after the wrap stepped the count) both give S + 1 for the second that starts at the edge.
+- A resync steps the seconds count by one if the abandoned epoch number was 37,500 or more, and leaves it unchanged otherwise. At an edge on the first bank frame of an epoch, the epoch before it is complete and sent, and the epoch that would have started there counts as the abandoned one and takes no sequence number, so an edge on the first frame of epoch 37,500 gives S + 1. The new second is then labelled by the nearest second. An edge one bank frame early (epoch 74,999 abandoned) and an edge one bank frame late (epoch 0 abandoned, after the wrap stepped the count) both give S + 1 for the second that starts at the edge.
 - A displaced edge therefore costs one abandoned epoch and puts the epochs back on the edge, and a later on-time edge changes nothing. An extra edge inside a second is a resync like any other.
 - An edge that arrives before the first bank frame after the previous edge was taken replaces it, so a frame start consumes at most one edge.
 
@@ -126,7 +126,7 @@ An epoch is abandoned at a bank-frame boundary of the input. Its last words are 
 
 - Every epoch that gets a buffer gets a 3-bit tag. The tag and buffer travel with its samples through the crossbar, the requantizer and the corner turn, and each word carries them to the write port.
 - The abandoned epoch's buffer goes from FILLING to FREE at once. A word is written only while its buffer is FILLING with the same tag, so the abandoned epoch's remaining words are discarded, and its buffer can take the restarted epoch.
-- A hold word whose buffer is no longer FILLING with its tag is dropped in the next cycle. Resyncs on eight consecutive bank frames bring a buffer's tag back, and a dropped word can then no longer be written into the new epoch's buffer.
+- A hold word whose buffer is no longer FILLING with its tag is dropped in the next cycle. Resyncs on eight consecutive bank frames bring a buffer's tag back, so no word of an abandoned epoch is written into its buffer once the buffer is taken again.
 - The previous epoch keeps its buffer and tag, and its remaining writes complete. An edge one cycle after a wrap thus sends the finished epoch 74,999 and discards only the epoch 0 that had just begun.
 - The abandoned epoch's missing and dropped flags pass to the next epoch that is kept.
 
@@ -155,7 +155,7 @@ Each sample x is cut to a 2-bit code: bit 1 is the sign (1 for x < 0), bit 0 is 
 Level counters
 --------------
 
-Each channel counts its high-magnitude samples (bit 0 of the code set, beat not faulted) while epochs run. At the channel's first sample of an epoch numbered 0 (a wrap, a resync or the first epoch), the count goes to the channel's snapshot and counting starts again with that sample. At the same point ``COUNT_SECOND`` takes the seconds count that ``SECONDS`` showed before the new second started. Clearing ``ENABLE`` ends the second in the same way. A count fits 26 bits (60,000,000 samples a second at most). The snapshot stays readable until the next second ends.
+Each channel counts its high-magnitude samples (bit 0 of the code set, beat not faulted) while epochs run. At the channel's first sample of an epoch numbered 0 (a wrap, a resync or the first epoch), the count goes to the channel's snapshot and counting starts again with that sample. At the same point ``COUNT_SECOND`` takes the seconds count that ``SECONDS`` showed before the new second started. Clearing ``ENABLE`` ends the second in the same way. Clearing it while no epoch runs leaves the counts as they are. A count fits 26 bits (60,000,000 samples a second at most). The snapshot stays readable until the next epoch numbered 0, so the first epoch after ``ENABLE`` is set replaces it with zero counts.
 
 Corner turn
 -----------
@@ -238,9 +238,9 @@ The register file ``fmt_regs`` is in the core domain. ``fmt_apb_bridge`` is an A
 3. The APB side sees the acknowledge through ``fmt_sync``, raises ``apb_pready`` with the held read data and error, and lowers the request.
 4. The core side sees the request fall and lowers the acknowledge. The APB side starts no new request until it has seen the acknowledge low.
 
-The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's synchronized reset as a level through two registers on its own clock, which only its own reset clears, so the other side's reset reaches its logic at a clock edge. An access that finds the core domain in reset waits four cycles and then ends with ``apb_pslverr``, because the APB side's view of the core reset lags its release by up to about 85 ns, and an access in the first cycle after the release must be served. A request in flight when the core reset appears is abandoned with ``apb_pslverr`` as soon as the APB side sees the reset. The core side drops its acknowledge and starts no access while it sees the APB domain in reset.
+The holds are qualified by the synchronized request and acknowledge, so their bits never cross while they change. The address, write data, direction and read data holds have no reset, so a reset that races the acknowledge cannot turn them into a false result. Each side sees the other side's synchronized reset as a level through two registers on its own clock, which only its own reset clears, so the other side's reset reaches its logic at a clock edge. An access that finds the core domain in reset waits four cycles and then ends with ``apb_pslverr``, because the APB side's view of the core reset lags its release by up to about 85 ns, and an access in the first cycle after the release must be served. Such an access that sees the core come up within those four cycles is served and takes up to twelve cycles. A request in flight when the core reset appears is abandoned with ``apb_pslverr`` as soon as the APB side sees the reset. The core side drops its acknowledge and starts no access while it sees the APB domain in reset.
 
-The request rises a cycle after the holds load, and the acknowledge a ``clk`` cycle after the read data holds load, so a reset that cuts either load cannot hand the other side a hold that took only part of it. An access takes seven ``apb_pclk`` cycles, nine when it follows the previous one at once (its request waits for the previous acknowledge to fall), and seven when it finds the core domain in reset. One that starts in the first two or three ``apb_pclk`` cycles of a core reset raises its request before the reset is seen, and is then refused.
+The request rises a cycle after the holds load, and the acknowledge a ``clk`` cycle after the read data holds load, so a reset that cuts either load cannot hand the other side a hold that took only part of it. An access takes seven ``apb_pclk`` cycles, eight when one idle cycle separates it from the previous one, and nine when it follows the previous one at once, because its request waits for the previous acknowledge to be seen low. One that finds the core domain in reset takes seven. One that starts in the first two or three ``apb_pclk`` cycles of a core reset raises its request before the reset is seen, and is then refused.
 
 Clocks, resets and modes
 ------------------------

@@ -251,7 +251,7 @@ The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/
 Resync runs
 ~~~~~~~~~~~
 
-Two runs at 16 channels hold edges at the places where the epoch controller and the corner turn once failed. The bench in ``design.json`` is full, so ``signoff`` runs them as an ``[[extra_bench]]`` of the same testbench at every level, and they count for coverage and mutants. ``make bench-faults`` runs them in CI too, and with them ``tag_reuse_c12`` on the 12-channel build.
+Two runs at 16 channels hold an edge on the half second's first frame and a burst of eight resyncs that brings a buffer's tag back. The bench in ``design.json`` is full, so ``signoff`` runs them as an ``[[extra_bench]]`` of the same testbench at every level, and they count for coverage and mutants. ``make bench-faults`` runs them in CI too, and with them ``tag_reuse_c12`` on the 12-channel build.
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +266,11 @@ Two runs at 16 channels hold edges at the places where the epoch controller and 
      - 8,186
      - An epoch runs 64 bank frames in a free buffer while the other buffer drains, so word 3 of every channel completes in its last frame. ``tim_pps`` then rises at each of the next eight bank frames (high with each phase-0 beat, low with each phase-8 beat), so the first epoch and seven restarts are abandoned and the eighth restart takes the buffer with the first epoch's tag. It runs its 800 bank frames, and its frame must carry its own codes in every beat. The same follows in the other buffer. ``STATUS``, both event registers, ``SEQUENCE`` and ``EPOCH`` are read after each burst.
 
-Before the mend of the epoch controller, ``pps_half`` failed on the seconds field (``frame 2 (must) beat 0: expected 0 00000000d0b8adcb, received 0 00000000d0b8adca``) and on the ``SECONDS`` reads. Before the mend of the corner turn, ``tag_reuse`` failed on beat 24 of stream A channels 14 and 15 and of stream B channels 14 and 15 (``frame 10 (must) beat 378: expected 0 25efc166ddb66f93, received 0 177d5147ddb66f93``), which carried the previous frame's word from the same buffer. Runs of 6, 7, 9 and 16 edges passed on the old RTL. ``signoff``'s fault check puts each fault back as a patch (``tests/cases/faults/``) and requires the run to fail, so both runs are seen to fail in every whole sign-off of the base.
+``signoff``'s fault check plants two faults as patches (``tests/cases/faults/``) and requires a run to fail on each. In ``resync_first.patch`` an edge on an epoch's first frame judges the half second by the last epoch started, and ``pps_half`` must fail. In ``hold_live.patch`` a hold word outlives its buffer's take, and ``tag_reuse`` must fail. Both runs are therefore seen to fail in every whole sign-off of the base.
 
-``tag_reuse_c12`` passes on the old RTL too, and no 12-channel input can fail there. Each edge needs a cycle with ``tim_pps`` low before it, so eight takes need at least 14 cycles at any channel count, while 12 hold words leave the corner turn within 12 cycles of their copy. The run checks only that the mend keeps the restarts' own words at 12 channels.
+No 12-channel input can bring a stale hold word to a reused tag. Each edge needs a cycle with ``tim_pps`` low before it, so eight takes need at least 14 cycles at any channel count, while 12 hold words leave the corner turn within 12 cycles of their copy. ``tag_reuse_c12`` checks only that the restarts keep their own words at 12 channels, and the ``hold_live.patch`` fault passes it.
 
-The bridge's reset views cannot be judged by a two-state simulation, which has no setup window. ``signoff``'s crossing check judges them instead. Each domain's synchronized reset (``u_core_reset.held``, ``u_apb_bridge.u_apb_reset.held``) is listed as a synchroniser crossing, so it may reach the other domain only at the D input of a two-flop chain. On the synthesized RTL before the mend the check failed with four unlisted crossings, from each ``held`` into the reset pins of ``u_apb_bridge.u_apb_seen.q`` and ``u_apb_bridge.u_core_seen.q``, and the same netlist passed under the former entry, which allowed each reset to clear the other side's view. The fault check puts the old views back (``tests/cases/faults/reset_views.patch``), synthesizes, and requires the crossing check to fail.
+The bridge's reset views cannot be judged by a two-state simulation, which has no setup window. ``signoff``'s crossing check judges them instead. Each domain's synchronized reset (``u_core_reset.held``, ``u_apb_bridge.u_apb_reset.held``) is listed as a synchroniser crossing, so it may reach the other domain only at the D input of a two-flop chain. The fault check plants views that the other side's reset clears at once (``tests/cases/faults/reset_views.patch``), synthesizes, and requires the crossing check to fail.
 
 What is covered
 ---------------
@@ -430,7 +430,7 @@ Three mutants survive, and no run at the ports can tell them from the RTL within
 - The first register of the request synchronizer without a reset. The APB side drops the request within one ``apb_pclk`` cycle of the core reset, so the register is low again long before the 32 cycles of the shortest core reset end.
 - The first register of the core side's view of the APB reset stuck at 1. That view then rises one ``clk`` cycle after the APB reset ends instead of two, still before a request can reach the core side.
 
-In release 1.4 (run 47's sign-off of the mended RTL) 28 of 30 are caught over all modules and 20 of 20 in control logic, with coverage at 100% of lines (603 of 603) and 99.6% of branches (235 of 236). The draw moved with the mend, and two mutants survive:
+In release 1.4 (run 47's sign-off of the mended RTL) 28 of 30 are caught over all modules and 20 of 20 in control logic, with coverage at 100% of lines (603 of 603) and 99.6% of branches (235 of 236). Two mutants survive:
 
 - ``beat_phase`` of stream A's input stage without a reset, as above.
 - ``armed`` of the bridge stuck at 1 in ``req_valid``. The core side then carries an access out in every cycle of its request, about ten, instead of once. Repeating a write or read of the same register changes nothing unless the core changes that register in those cycles, such as an epoch start that takes a ``TIME_LOAD`` or a ``COMMIT`` and a repeat that sets the request again. A run that puts the access's last cycles across an epoch start needs the access's timing to within a few cycles, and the model's APB timing is too wide for that (a trial with the write 22 to 24 cycles ahead of the start, the least that the model accepts, passed on the mutant). This survivor has no test yet. A testbench that checks the headers for an epoch number loaded twice, whatever the timing, would catch it.

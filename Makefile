@@ -83,13 +83,14 @@ bench-c12-bad:
 	fi
 
 # EPOCH FAULT RUNS
-# An edge on the first bank frame of the half-second epoch, and eight
-# resyncs that bring a buffer's tag back while the abandoned epoch's last
-# words wait in the corner turn, at 16 channels and at 12. The 12-channel
-# run shares the build of make bench-c12.
+# An edge on the first bank frame of the half-second epoch, eight resyncs
+# that bring a buffer's tag back while the abandoned epoch's last words wait
+# in the corner turn, at 16 channels and at 12, and a COMMIT whose request
+# spans the epoch start that takes it. The 12-channel run shares the build
+# of make bench-c12.
 bench-faults:
 	@failed=0; \
-	scripts/bench_c12.sh build/bench_faults 16 pps_half tag_reuse || failed=$$((failed + 1)); \
+	scripts/bench_c12.sh build/bench_faults 16 pps_half tag_reuse commit_repeat || failed=$$((failed + 1)); \
 	scripts/bench_c12.sh build/bench_c12 12 tag_reuse_c12 || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 

@@ -26,7 +26,8 @@ MASK = 0xFFFFFFFF
 COUNT_STAGES = (1, 8, 15)
 WINDOW_STAGES = (2, 9, 14)
 RUNS = ['sustained', 'phases', 'pps_missing', 'pps_displaced', 'beat_faults', 'drop', 'reset_core', 'reset_apb',
-        'reset_bridge', 'apb', 'random_together', 'random_apb_first', 'random_core_first', 'pps_half', 'tag_reuse']
+        'reset_bridge', 'apb', 'random_together', 'random_apb_first', 'random_core_first', 'pps_half', 'tag_reuse',
+        'commit_repeat']
 CORE_RESET_MIN = 32
 APB_RESET_MIN = 8
 APB_RESET_END = 22      # first apb_pclk cycle after a minimum APB reset, in clk cycles from its CYCLE
@@ -932,7 +933,7 @@ def run_reset_bridge(case):
     return cycle + 300
 
 
-def run_apb(case):
+def run_apb(case, repeat=False):
     rng = case.rng
     channels = case.channels
     seconds = rng.getrandbits(32)
@@ -1015,8 +1016,30 @@ def run_apb(case):
     case.read(ADDR_EPOCH)
     case.read(ADDR_SECONDS)
     case.read(ADDR_CTRL)
-    case.stop_bank(start[7])
-    return start[7] + TAIL
+    if not repeat:
+        case.stop_bank(start[7])
+        return start[7] + TAIL
+
+    # COMMIT across the start of epoch 7, which a resync then abandons
+    # The request is still up when the start takes the COMMIT. Only the
+    # abandoned epoch shows which start took it, so the frame after the
+    # resync carries one more set either way, and two more if the bridge
+    # carries the write out again.
+    case.write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, at=start[7] - 10, exact=True,
+               comment='COMMIT with no new threshold across the start of epoch 7')
+    resync = start[7] + 100
+    case.pulse(resync, note='resync, epoch 7 abandoned')
+    case.send(resync + 1700)
+    again = case.frame_at(resync)
+    case.read(ADDR_CTRL, at=resync + 100)
+    case.read(ADDR_STATUS)
+    end = case.epoch_frame(again, 1)
+    case.stop_bank(end)
+    return end + TAIL
+
+
+def run_commit_repeat(case):
+    return run_apb(case, repeat=True)
 
 
 def run_random_start(case):

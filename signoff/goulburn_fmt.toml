@@ -13,12 +13,12 @@ gds = "$flow/results/ihp-sg13g2/goulburn_fmt/base/6_final.gds"
 
 # RESYNC RUNS
 # The design's bench holds twelve runs, so the edge on the half second's
-# first frame and the run of eight resyncs are a second bench of the same
-# testbench.
+# first frame, the run of eight resyncs and the COMMIT across an abandoned
+# epoch's start are a second bench of the same testbench.
 [[extra_bench]]
 top = "goulburn_fmt_tb"
 files = ["tb/goulburn_fmt_tb.sv"]
-plusargs = ["+test=pps_half", "+test=tag_reuse"]
+plusargs = ["+test=pps_half", "+test=tag_reuse", "+test=commit_repeat"]
 
 # MODES
 [[mode]]
@@ -30,7 +30,8 @@ name = "shift"
 sdc = ["constraints/goulburn_fmt_shift.sdc"]
 
 # FAULTS
-# Each patch puts back one of the faults that the RTL was mended of. The
+# Each patch puts back one of the faults that the RTL was mended of, or
+# lets the bridge repeat an access in every cycle of its request. The
 # resync runs are an extra bench, which the bench check does not run, so
 # their faults are judged by make bench-faults on a fresh build. The reset
 # views need only the synthesized netlist, which the crossing check reads as
@@ -45,6 +46,11 @@ says = "VERDICT bench_pps_half FAIL"
 patch = "tests/cases/faults/hold_live.patch"
 command = "rm -rf build/bench_faults build/bench_c12 && make bench-faults"
 says = "VERDICT bench_tag_reuse FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/armed_repeat.patch"
+command = "rm -rf build/bench_faults build/bench_c12 && make bench-faults"
+says = "VERDICT bench_commit_repeat FAIL"
 
 [[fault]]
 patch = "tests/cases/faults/reset_views.patch"

@@ -31,12 +31,12 @@ reason = "metal revision 1 changes header word 5 bit 31 and the format version i
 
 # RESYNC RUNS
 # The design's bench holds twelve runs, so the edge on the half second's
-# first frame and the run of eight resyncs are a second bench of the same
-# testbench.
+# first frame, the run of eight resyncs and the COMMIT across an abandoned
+# epoch's start are a second bench of the same testbench.
 [[extra_bench]]
 top = "goulburn_fmt_tb"
 files = ["build/eco/m1/tb/goulburn_fmt_tb.sv"]
-plusargs = ["+test=pps_half", "+test=tag_reuse"]
+plusargs = ["+test=pps_half", "+test=tag_reuse", "+test=commit_repeat"]
 
 # MODES
 [[mode]]

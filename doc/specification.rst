@@ -650,12 +650,12 @@ The ECO cuts the D net of each of the five flops below at the flop and puts a sm
 
 The header bits' old D nets are already the slowest paths into these flops (0.81 ns of setup slack at slow into bit 63, 1.40 ns into bit 25 and 2.77 ns into bit 24 on run 32), so each enters one data input of a mux and passes a single gate. The new terms have more than 4 ns to spare.
 
-Each gate takes the free spare of its kind nearest the registers that it serves, in the order of the patch. A source is tapped on the net of its register's buffer tree nearest the gate that still has room under the fanout limit of 8. A source more than 200 um from its gate is tapped through the ``sg13g2_buf_2`` of a cluster within 100 um of the net, where one is free, so that the long wire loads no driver of the base. ``beat2`` and ``invalid`` reach bit 63 in the inner channel over about 1.5 mm, each from an ``sg13g2_buf_8`` at its source into an ``sg13g2_buf_8`` at bit 63. No diode can be added, so a long wire must end on a large gate to stay within the antenna ratio of 200: the buffer's input has three times the gate area of a NAND2's (0.725 against 0.242 um2) and a mux select 1.7 times. For the same reason the flag NORs stand beside their mux, so that the long wires are the flags' own nets with their other loads, and the old D of ``rdata_hold[9]``, a long read-data net, ends on a select. Each input that a gate takes is cut from its tie. A tie that loses all its loads stays in place with its output open, like an unused spare.
+Each gate takes the free spare of its kind nearest the registers that it serves, in the order of the patch. A source is tapped on the net of its register's buffer tree nearest the gate that still has room under the fanout limit of 8. A source more than 200 um from its gate is tapped through the ``sg13g2_buf_2`` of a cluster within 100 um of the net, where one is free, so that the long wire loads no driver of the base. ``beat2`` and the flags' ``valid`` reach bit 63 in the inner channel over about 1.2 and 1.9 mm, each through three ``sg13g2_buf_8``: one at its source, one half way and one at bit 63, so that no run is longer than about 0.9 mm. No diode can be added, so a long wire must end on a large gate to stay within the antenna ratio of 200: the buffer's input has three times the gate area of a NAND2's (0.725 against 0.242 um2) and a mux select 1.7 times. For the same reason the flag NORs stand beside their mux, so that the long wires are the flags' own nets with their other loads, and the old D of ``rdata_hold[9]``, a long read-data net, ends on a select. Each input that a gate takes is cut from its tie. A tie that loses all its loads stays in place with its output open, like an unused spare.
 
 Routing
 ~~~~~~~
 
-Only the nets whose pins change lose their wires: the cut D nets, the new nets between spares, each source net that gains a spare input and each tie net that loses one. The router's incremental mode then routes them on Metal2 to Metal5 as the base's own nets. A net that breaks an antenna rule afterwards is routed again with jumpers (``repair_antennas -jumper_only``), up to three rounds, since no diode may be added. On run 35 no round was needed.
+Only the nets whose pins change lose their wires: the cut D nets, the new nets between spares, each source net that gains a spare input and each tie net that loses one. The router's incremental mode then routes them on Metal2 to Metal5 as the base's own nets. A net that breaks an antenna rule afterwards is routed again with jumpers (``repair_antennas -jumper_only``), up to three rounds, since no diode may be added. With buffers only at the ends of the two long runs, three rounds left both over the ratio, so each run now has a buffer half way.
 
 The incremental route holds TopVia1 and TopMetal1, which carry only the grid. It does not hold Metal4 and Metal5, because the detailed router moves nets near the new wires to clear its own violations, the clock trunk among them (``runs/34_first_spare_grid.rst``, ``runs/35_release_1_3.rst``). A held route, which routes the changed nets on Metal1 to Metal3 in a scratch session with every other net held as special wiring and splices their wiring back (``M1_ROUTE=held``), was tried after the release run and did not close: a clock net on the upper metals blocks a spare's tie, and seven touched nets lose their own Metal4 and Metal5 shapes when they are rerouted whole (``runs/38_held_route.rst``). The metal revisions are therefore made with the incremental route, and their ``[frozen] layers`` lists TopVia1 and TopMetal1.
 

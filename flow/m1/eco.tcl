@@ -64,7 +64,10 @@ dict for {signal name} $cuts {
 # those paths already have the least slack, and a mux with S and A1 on one
 # net is an OR. A long wire ends on an sg13g2_buf_8 or a mux select, whose
 # larger gates keep it within the antenna ratio: the flag NORs stand at the
-# mux, and the 1.5 mm runs to bit 63 are buffered at both ends.
+# mux, and the runs to bit 63 are buffered at both ends and half way. With
+# the ends alone, the 1.1 and 1.8 mm runs reached ratios of 254 and 203
+# against 200 on Metal3 after three jumper rounds (run 47). A half-way
+# buffer is anchored on the far registers and as many copies of bit 63.
 set patch {
     {index0_n      inv_1   {A index0}                         {index0}}
     {beat2_n       nand2_1 {A index1 B index0_n}              {index0 index1}}
@@ -75,9 +78,11 @@ set patch {
     {clear1        nor2_1  {A missing1 B bad_beat1}           {missing0 bad_beat0 missing1 bad_beat1}}
     {valid         mux2_1  {A0 clear0 A1 clear1 S next_buffer} {missing0 bad_beat0 missing1 bad_beat1}}
     {valid_far     buf_8   {A valid}                          {missing0 bad_beat0 missing1 bad_beat1}}
-    {valid_near    buf_8   {A valid_far}                      {invalid}}
+    {valid_half    buf_8   {A valid_far}                      {missing0 bad_beat0 missing1 bad_beat1 invalid invalid invalid invalid}}
+    {valid_near    buf_8   {A valid_half}                     {invalid}}
     {beat2_far     buf_8   {A beat2_n}                        {index0 index1}}
-    {beat2_near    buf_8   {A beat2_far}                      {invalid}}
+    {beat2_half    buf_8   {A beat2_far}                      {index0 index1 invalid invalid}}
+    {beat2_near    buf_8   {A beat2_half}                     {invalid}}
     {mark          nor2_1  {A beat2_near B valid_near}        {invalid}}
     {invalid       mux2_1  {A0 old_invalid A1 mark S mark}    {invalid}}
     {zero01        nor2_1  {A address0 B address1}            {address0 address1}}

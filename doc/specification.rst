@@ -650,7 +650,7 @@ The ECO cuts the D net of each of the five flops below at the flop and puts a sm
 
 The header bits' old D nets are already the slowest paths into these flops (0.81 ns of setup slack at slow into bit 63, 1.40 ns into bit 25 and 2.77 ns into bit 24 on run 32), so each enters one data input of a mux and passes a single gate. The new terms have more than 4 ns to spare.
 
-Each gate takes the free spare of its kind nearest the registers that it serves, in the order of the patch. A source is tapped on the net of its register's buffer tree nearest the gate that still has room under the fanout limit of 8. A source more than 200 um from its gate is tapped through the ``sg13g2_buf_2`` of a cluster within 100 um of the net, where one is free, so that the long wire loads no driver of the base. ``beat2`` and the flags' ``valid`` reach bit 63 in the inner channel over about 1.2 and 1.9 mm, each through three ``sg13g2_buf_8``: one at its source, one half way and one at bit 63, so that no run is longer than about 0.9 mm. No diode can be added, so a long wire must end on a large gate to stay within the antenna ratio of 200: the buffer's input has three times the gate area of a NAND2's (0.725 against 0.242 um2) and a mux select 1.7 times. For the same reason the flag NORs stand beside their mux, so that the long wires are the flags' own nets with their other loads, and the old D of ``rdata_hold[9]``, a long read-data net, ends on a select. Each input that a gate takes is cut from its tie. A tie that loses all its loads stays in place with its output open, like an unused spare.
+Each gate takes the free spare of its kind nearest the registers that it serves, in the order of the patch. A source is tapped on the net of its register's buffer tree nearest the gate that still has room under the fanout limit of 8. A source more than 200 um from its gate is tapped through the ``sg13g2_buf_2`` of a cluster within 100 um of the net, where one is free, so that the long wire loads no driver of the base. ``beat2`` and the flags' ``valid`` reach bit 63 in the inner channel over about 1.2 and 2.0 mm, each through three ``sg13g2_buf_8``: one at its source, one half way and one at bit 63, so that no run is longer than about 1.1 mm. No diode can be added, so a long wire must end on a large gate to stay within the antenna ratio of 200: the buffer's input has three times the gate area of a NAND2's (0.725 against 0.242 um2) and a mux select 1.7 times. For the same reason the flag NORs stand beside their mux, so that the long wires are the flags' own nets with their other loads, and the old D of ``rdata_hold[9]``, a long read-data net, ends on a select. Each input that a gate takes is cut from its tie. A tie that loses all its loads stays in place with its output open, like an unused spare.
 
 Routing
 ~~~~~~~

@@ -65,7 +65,7 @@ dict for {signal name} $cuts {
 # net is an OR. A long wire ends on an sg13g2_buf_8 or a mux select, whose
 # larger gates keep it within the antenna ratio: the flag NORs stand at the
 # mux, and the runs to bit 63 are buffered at both ends and half way. With
-# the ends alone, the 1.1 and 1.8 mm runs reached ratios of 254 and 203
+# the ends alone, the 1.2 and 2.0 mm runs reached ratios of 254 and 203
 # against 200 on Metal3 after three jumper rounds (run 47). A half-way
 # buffer is anchored on the far registers and as many copies of bit 63.
 set patch {

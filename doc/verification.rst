@@ -251,7 +251,7 @@ The 12-channel run ``c12_split`` has its own vectors in ``tests/cases/c12_split/
 Resync runs
 ~~~~~~~~~~~
 
-Two runs at 16 channels hold an edge on the half second's first frame and a burst of eight resyncs that brings a buffer's tag back. The bench in ``design.json`` is full, so ``signoff`` runs them as an ``[[extra_bench]]`` of the same testbench at every level, and they count for coverage and mutants. ``make bench-faults`` runs them in CI too, and with them ``tag_reuse_c12`` on the 12-channel build.
+Three runs at 16 channels hold an edge on the half second's first frame, a burst of eight resyncs that brings a buffer's tag back, and a ``COMMIT`` whose request spans the epoch start that takes it. The bench in ``design.json`` is full, so ``signoff`` runs them as an ``[[extra_bench]]`` of the same testbench at every level, and they count for coverage and mutants. ``make bench-faults`` runs them in CI too, and with them ``tag_reuse_c12`` on the 12-channel build.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +265,11 @@ Two runs at 16 channels hold an edge on the half second's first frame and a burs
    * - ``tag_reuse``
      - 8,186
      - An epoch runs 64 bank frames in a free buffer while the other buffer drains, so word 3 of every channel completes in its last frame. ``tim_pps`` then rises at each of the next eight bank frames (high with each phase-0 beat, low with each phase-8 beat), so the first epoch and seven restarts are abandoned and the eighth restart takes the buffer with the first epoch's tag. It runs its 800 bank frames, and its frame must carry its own codes in every beat. The same follows in the other buffer. ``STATUS``, both event registers, ``SEQUENCE`` and ``EPOCH`` are read after each burst.
+   * - ``commit_repeat``
+     - 14,800
+     - The ``apb`` run, and then a ``COMMIT`` with no new threshold, due ten cycles before the start of epoch 7, so that its request is still up when that start takes it. An edge 100 cycles later abandons epoch 7. The frame after the resync carries one more applied set whichever start took the request, and two more if the bridge carries the write out in more than one cycle. A repeating bridge is caught with the write due 7 to 13 cycles ahead of the start.
 
-``signoff``'s fault check plants two faults as patches (``tests/cases/faults/``) and requires a run to fail on each. In ``resync_first.patch`` an edge on an epoch's first frame judges the half second by the last epoch started, and ``pps_half`` must fail. In ``hold_live.patch`` a hold word outlives its buffer's take, and ``tag_reuse`` must fail. Both runs are therefore seen to fail in every whole sign-off of the base.
+``signoff``'s fault check plants three faults as patches (``tests/cases/faults/``) and requires a run to fail on each. In ``resync_first.patch`` an edge on an epoch's first frame judges the half second by the last epoch started, and ``pps_half`` must fail. In ``hold_live.patch`` a hold word outlives its buffer's take, and ``tag_reuse`` must fail. In ``armed_repeat.patch`` the bridge carries an access out in every cycle of its request, and ``commit_repeat`` must fail. The three runs are therefore seen to fail in every whole sign-off of the base.
 
 No 12-channel input can bring a stale hold word to a reused tag. Each edge needs a cycle with ``tim_pps`` low before it, so eight takes need at least 14 cycles at any channel count, while 12 hold words leave the corner turn within 12 cycles of their copy. ``tag_reuse_c12`` checks only that the restarts keep their own words at 12 channels, and the ``hold_live.patch`` fault passes it.
 

@@ -714,3 +714,4 @@ The grade is a full implementation in the flow variant ``g128`` (``flow/config_1
 - The 256 capture registers are placed FIRM in the two rows next to their macro, under their own ``A_DOUT`` pin, before global placement. The SRAM's read takes 6.8 ns at slow, and the base's placement left its capture registers up to 930 um from their pins (run 39).
 - Clock wires are estimated at 0.67 ohm/um, the resistance of the Metal4 and Metal5 that the trunk is routed on, and the clock gates of each corner-turn channel share one tap (run 40).
 - The routed ECO runs twice, and clock leaves whose sinks span more than 350 um take an ``sg13g2_buf_8`` in it (run 43).
+- In each round of the routed ECO, a cell slower than 0.5 ns on a path within the ECO's setup margin (0.35 ns) takes the next drive strength before the repair, because the footprint-matched repair cannot upsize a fanout buffer (run 50).

@@ -24,3 +24,10 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/grade/macro_place.tcl
 export CLOCK_WIRE_RC = 0.67E-03 1.44812E-04
 export CLOCK_CHANNEL_TAPS = 1
 
+
+# ROUTED ECO
+# A cell on a path near the setup limit that is slower than 0.5 ns takes the
+# next drive strength (flow/eco.tcl). Three fanout buffers of the word counts'
+# path took 0.71 to 0.96 ns each at slow (run 48), where setup missed by
+# 0.196 ns.
+export ECO_SETUP_STAGE = 0.5

@@ -47,3 +47,5 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 46,mended base and grade (development builds from clean checkouts),,,,114,,,base failed global route with 114 gcells over at 0.65/0.5/0.15/0.15; 0 at the grade's 0.6/0.3/0.15/0.05 which is now the base's setting; second build routed with 0 violations; ECO 6 hold buffers and 160 nets; skew 0.511 ns and insertion 2.169 ns at slow; not signed off
 47,routed (make signoff from a clean checkout of 5574696; finished at 4cbb584 in the same work area),0.176,0,0.053,0,0,767390 (56%),release run of 1.4; the grade's ECO stopped with EST-0104 and the base missed clock slew at typical (167.91 ps); both mended (fe26058 and 4cbb584) and the levels rebuilt from the base's ECO; SIGNOFF PASS at goulburn_fmt (30 checks with faults 3 of 3) and goulburn_fmt_revb (30); goulburn_fmt_m1 and goulburn_fmt_revb_m1 fail antenna on two patch nets (ratios 203 and 254); skew 0.478 ns at slow; 38.16 mW
 48,128 MHz grade routed (grade branch from a clean checkout of fe26058),-0.196,-2.584,0.051,0,0,762250,SIGNOFF FAIL on setup at slow only (25 endpoints from u_epoch_ctrl.buffer_filling[0] into the word counts through undersized fanout buffers); pending row; 41.22 mW; skew 0.525 ns; views pass
+49,metal revision 1 ECO on run 47's base (scratch clone),0.163,0,0.053,,0,,valid_half and beat2_half spare buf_8s added to the patch; 29 spares and 77 nets; 0 router and 0 antenna violations with no jumper round; signoff of goulburn_fmt_m1 passes every check but the stale pending antenna row; 38.17 mW
+50,128 MHz grade ECO rounds on run 48's routed database (scratch clone),0.413,0,0.054,,,,ECO_SETUP_STAGE=0.5 upsized 11 then 3 cells on paths within the setup margin; round 2 started at +0.11 ns extracted (run 48: -0.26); signoff --only slack passes but for the stale pending row

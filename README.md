@@ -104,7 +104,7 @@ The 128 MHz grade, from run 48 (`make grade-gds` and `make signoff-128 SIGNOFF_A
 
 ## RTL
 
-The RTL froze at commit 0b7cc79 with `CHANNELS` = 16. Three changes have been made since. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6), because run 19's sign-off report showed the failing setup paths crossing the die twice through the header select. The register groups that load in few cycles hang on clock gates of their own (commit a1c3878), because release 1.1's power report in the sustained workload showed their clock pins taking most of the sequential power. Three faults were mended in release 1.4 (commits 1e9117d and 7fa6523, `runs/45_rtl_mend.rst`): a resync on the first bank frame of epoch 37,500 now steps the seconds count, a corner-turn hold word whose buffer has been taken again is dropped before eight resyncs can bring its tag back, and each side of the APB bridge sees the other side's reset through a synchronizer of its level, with the request and the acknowledge a cycle behind their holds. An APB access now takes 7 `apb_pclk` cycles (9 right after the previous one). Frame latency, credits and FIFO depth are unchanged. The outline is frozen at a die of 3,566.40 x 733.32 um and a core of 3,546.24 x 710.64 um.
+The RTL froze at commit 0b7cc79 with `CHANNELS` = 16. Three changes have been made since. The frame packer forms header beats a cycle ahead in a header register (commit bb8bac6), because run 19's sign-off report showed the failing setup paths crossing the die twice through the header select. The register groups that load in few cycles hang on clock gates of their own (commit a1c3878), because release 1.1's power report in the sustained workload showed their clock pins taking most of the sequential power. Three faults were mended in release 1.4 (commits 1e9117d and 7fa6523, `runs/45_rtl_mend.rst`): a resync on the first bank frame of epoch 37,500 now steps the seconds count, a corner-turn hold word whose buffer has been taken again is dropped before eight resyncs can bring its tag back, and each side of the APB bridge sees the other side's reset through a synchronizer of its level, with the request and the acknowledge a cycle behind their holds. An APB access is longer, and its lengths are given once, in the specification's "Registers and the bridge". Frame latency, credits and FIFO depth are unchanged. The outline is frozen at a die of 3,566.40 x 733.32 um and a core of 3,546.24 x 710.64 um.
 
 ## Tools
 

@@ -5,9 +5,9 @@ Goulburn-FMT is handed to chip integration as one flat hard block of 3,566.40 x 
 
 These notes describe release 1.4, which lays every level out again from an RTL mended of three faults (a resync on the half second's first frame, a reused buffer tag, and the bridge's reset views), and the 128 MHz grade (see Speed grades). The block's function at its ports is unchanged apart from the mend and the length of an APB access, which the specification's "Registers and the bridge" gives. Release 1.3 added 660 spare cells in 44 clusters to the base (the specification's "Spare cells") and made metal revision 1 of both floorplans from them. Release 1.2 sized the clock tree's buffers to their loads, added 103 clock gates and 0.50 nF of decap cells, and about halved the block's power (see Power).
 
-Release 1.4 is commit 4cbb584. Run 47 built it from a clean checkout and signed off the base and revision B (``runs/47_signoff.rst``). The metal revisions pass every check but ``antenna``, on two nets of the patch that end at ratios of 203 and 254 against 200, and are not signed off. Run 48 built the 128 MHz grade, which misses setup at slow by 0.196 ns on one path group and is not signed off (``runs/48_grade_signoff.rst``). Release 1.3 is commit a322fe8 (run 37), release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
+Release 1.4 is commit 4d53c29. Run 51 built it from a clean checkout and signed off all five levels (``runs/51_signoff.rst``). Its base and revision B have the final DEFs of run 47, so run 47's figures for them stand. Release 1.3 is commit a322fe8 (run 37), release 1.2 was signed off by run 33 (commit 9896886) and release 1.1 by run 28 (commit 585cf72, with revision B at commit e7e9664).
 
-Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 47's databases and on run 48's for the grade. Figures of earlier runs that name them describe layouts that release 1.4 replaces, and are kept where a section compares releases or describes a property that the new layout does not change (pins, the power grid, revision B's frozen tree).
+Every figure below is marked with the run whose database it was taken from. The timing figures of the views come from views built on run 51's databases (``make views check-views``, VERDICT PASS at all five levels), which for the base and revision B give run 47's figures. Figures of earlier runs that name them describe layouts that release 1.4 replaces, and are kept where a section compares releases or describes a property that the new layout does not change (pins, the power grid, revision B's frozen tree).
 
 Speed grades
 ------------
@@ -38,8 +38,8 @@ The 128 MHz grade (``goulburn_fmt_128``) is a new mask set for a filter bank of 
    :header-rows: 1
 
    * - Figure
-     - ``goulburn_fmt_m1`` (run 47)
-     - ``goulburn_fmt_128`` (run 48)
+     - ``goulburn_fmt_m1`` (run 51)
+     - ``goulburn_fmt_128`` (run 51)
    * - ``clk`` period in ``func``
      - 8.3333 ns
      - 7.8125 ns
@@ -54,12 +54,12 @@ The 128 MHz grade (``goulburn_fmt_128``) is a new mask set for a filter bank of 
      - 2.364 ns, 0.525 ns
    * - power in the sustained workload at typical
      - 38.17 mW
-     - 41.22 mW
+     - 41.21 mW
    * - setup and hold slack at worst
-     - +0.163 ns, +0.053 ns (antenna pending)
-     - -0.196 ns (pending), +0.051 ns
+     - +0.163 ns, +0.053 ns
+     - +0.413 ns, +0.054 ns
 
-The port budgets in ns, the registers, resets and scan are the same in both grades, and the grade's views are built and checked like the others (``make views-g128 check-views-g128``). The grade's tree is its own, so a chip that takes it must balance ``clk`` to the grade's models. Its figures come from run 48, in which the grade misses setup at slow by 0.196 ns on 25 endpoints from the buffer filling flags into the word counts (``signoff/pending``), so it is not signed off in release 1.4.
+The port budgets in ns, the registers, resets and scan are the same in both grades, and the grade's views are built and checked like the others (``make views-g128 check-views-g128``). The grade's tree is its own, so a chip that takes it must balance ``clk`` to the grade's models. Its figures come from run 51, which signed it off.
 
 Views
 -----

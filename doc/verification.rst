@@ -433,10 +433,7 @@ Three mutants survive, and no run at the ports can tell them from the RTL within
 - The first register of the request synchronizer without a reset. The APB side drops the request within one ``apb_pclk`` cycle of the core reset, so the register is low again long before the 32 cycles of the shortest core reset end.
 - The first register of the core side's view of the APB reset stuck at 1. That view then rises one ``clk`` cycle after the APB reset ends instead of two, still before a request can reach the core side.
 
-In release 1.4 (run 47's sign-off of the mended RTL) 28 of 30 are caught over all modules and 20 of 20 in control logic, with coverage at 100% of lines (603 of 603) and 99.6% of branches (235 of 236). Two mutants survive:
-
-- ``beat_phase`` of stream A's input stage without a reset, as above.
-- ``armed`` of the bridge stuck at 1 in ``req_valid``. The core side then carries an access out in every cycle of its request, about ten, instead of once. Repeating a write or read of the same register changes nothing unless the core changes that register in those cycles, such as an epoch start that takes a ``TIME_LOAD`` or a ``COMMIT`` and a repeat that sets the request again. A run that puts the access's last cycles across an epoch start needs the access's timing to within a few cycles, and the model's APB timing is too wide for that (a trial with the write 22 to 24 cycles ahead of the start, the least that the model accepts, passed on the mutant). This survivor has no test yet. A testbench that checks the headers for an epoch number loaded twice, whatever the timing, would catch it.
+In release 1.4 (run 51) 29 of 30 are caught over all modules and 20 of 20 in control logic, with coverage at 100% of lines (603 of 603) and 99.6% of branches (235 of 236). The design's own bench alone catches 28 of 30, which is the figure that binds at a release. ``commit_repeat`` of the extra bench catches ``armed`` of the bridge stuck at 1 in ``req_valid``, with which the core side carries an access out in every cycle of its request, and the fault check plants the same change (``tests/cases/faults/armed_repeat.patch``). The one survivor is ``beat_phase`` of stream A's input stage without a reset, as above.
 
 Release 1.1 had a fourth survivor, channel 10 of stream B's level counter latching its counted flag in every cycle except at its first mark. The flag only changes at an epoch start or a stop, and each channel's next sample after either is marked first, so the value used for a count never differs. In release 1.2 that mutant is proved equivalent and replaced.
 
@@ -486,7 +483,7 @@ Checks
 ~~~~~~
 
 - ``signoff run signoff/goulburn_fmt_m1.toml --only lock,design,bench`` passes all twelve runs on the copy, in about 5 s of simulation. ``sustained`` gives ``frame_cycles`` 1600 and ``ready_pct`` 60, as in the base.
-- ``make eco-m1-function`` runs design, bench, mutants and coverage on the copy. Mutants: 28 of 30 caught over all modules and 19 of 20 in control logic. Coverage: 100% of lines (589 of 589) and 99.6% of branches (235 of 236, the scan-mode arm of ``fmt_reset_sync``). The three survivors are those of the base (see "Mutants").
+- ``make eco-m1-function`` runs design, bench, mutants and coverage on the copy. In run 51's sign-off of ``goulburn_fmt_m1``, 29 of 30 mutants were caught over all modules and 20 of 20 in control logic, with coverage at 100% of lines and 99.6% of branches (235 of 236, the scan-mode arm of ``fmt_reset_sync``). The survivor is the base's (see "Mutants").
 - ``make eco-m1-c12`` builds the copy at 12 channels and runs the copy's ``c12_split``, as ``make bench-c12`` does for the base.
 - ``make eco-m1-bad`` builds the copy's testbench on two designs that lack part of the change, and passes only when each run ends ``BENCH FAIL`` on the expected line.
 
@@ -553,7 +550,7 @@ Run on this RTL with the commands below. The times are those of this machine at 
    * - ``make grade-128-function`` (``signoff run signoff/goulburn_fmt_128.toml -j 4 --only lock,design,bench``)
      - SIGNOFF PARTIAL, lock, design and bench pass, 12 of 12 runs, ``frame_cycles`` 1600, ``ready_pct`` 60 (25 s)
    * - ``make grade-128-mutants`` (``--only design,bench,mutants,coverage``), not in CI
-     - SIGNOFF PARTIAL, all four pass. Mutants: 28 of 30 over all modules and 19 of 20 in control logic, with the base's survivors. Coverage: 100% of lines (589 of 589), 99.6% of branches (235 of 236) (7 min)
+     - SIGNOFF PARTIAL, all four pass (7 min, release 1.3's copy). In run 51's sign-off of the grade: mutants 29 of 30 over all modules and 20 of 20 in control logic, with the base's survivor, and coverage 100% of lines, 99.6% of branches (235 of 236)
    * - ``make grade-128-c12``
      - ``c12_split`` passes on the copy built at 12 channels with the define (22 s)
    * - ``make grade-128-bad``

@@ -49,3 +49,4 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 48,128 MHz grade routed (grade branch from a clean checkout of fe26058),-0.196,-2.584,0.051,0,0,762250,SIGNOFF FAIL on setup at slow only (25 endpoints from u_epoch_ctrl.buffer_filling[0] into the word counts through undersized fanout buffers); pending row; 41.22 mW; skew 0.525 ns; views pass
 49,metal revision 1 ECO on run 47's base (scratch clone),0.163,0,0.053,,0,,valid_half and beat2_half spare buf_8s added to the patch; 29 spares and 77 nets; 0 router and 0 antenna violations with no jumper round; signoff of goulburn_fmt_m1 passes every check but the stale pending antenna row; 38.17 mW
 50,128 MHz grade ECO rounds on run 48's routed database (scratch clone),0.413,0,0.054,,,,ECO_SETUP_STAGE=0.5 upsized 11 then 3 cells on paths within the setup margin; round 2 started at +0.11 ns extracted (run 48: -0.26); signoff --only slack passes but for the stale pending row
+51,routed (make signoff from a clean checkout of 4d53c29; all five levels),0.176,0,0.053,0,0,767390 (56%),release run of 1.4; exit 0 after 11051 s; SIGNOFF PASS at goulburn_fmt (29; lock N/A as the clone could not reach it and passed on its own after the run) goulburn_fmt_revb goulburn_fmt_m1 goulburn_fmt_revb_m1 (30 each) and goulburn_fmt_128 (29; setup +0.413 ns); base and revision B DEFs equal to run 47's; mutants 29 of 30 and 20 of 20; faults 4 of 4

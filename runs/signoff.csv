@@ -16,19 +16,19 @@ goulburn_fmt,timed_endpoints,45784
 goulburn_fmt,wire_length_um,2.39766e+06
 goulburn_fmt_128,bench_frame_cycles,1600
 goulburn_fmt_128,bench_ready_pct,60
-goulburn_fmt_128,cell_area_um2,762249
+goulburn_fmt_128,cell_area_um2,762082
 goulburn_fmt_128,core_area_um2,2.5201e+06
 goulburn_fmt_128,die_area_um2,2.61531e+06
 goulburn_fmt_128,excepted_endpoints,15664
 goulburn_fmt_128,exceptions,14
-goulburn_fmt_128,hold_slack_ns,0.051344
+goulburn_fmt_128,hold_slack_ns,0.054047
 goulburn_fmt_128,max_delays_ns,163.438
 goulburn_fmt_128,period_ns,7.8125
-goulburn_fmt_128,power_mw,41.2162
-goulburn_fmt_128,setup_slack_ns,-0.195723
+goulburn_fmt_128,power_mw,41.212
+goulburn_fmt_128,setup_slack_ns,0.412604
 goulburn_fmt_128,synth_cells,24893
 goulburn_fmt_128,timed_endpoints,45783
-goulburn_fmt_128,wire_length_um,2.40283e+06
+goulburn_fmt_128,wire_length_um,2.40015e+06
 goulburn_fmt_m1,bench_frame_cycles,1600
 goulburn_fmt_m1,bench_ready_pct,60
 goulburn_fmt_m1,cell_area_um2,767390
@@ -39,11 +39,11 @@ goulburn_fmt_m1,exceptions,14
 goulburn_fmt_m1,hold_slack_ns,0.052717
 goulburn_fmt_m1,max_delays_ns,165
 goulburn_fmt_m1,period_ns,8.3333
-goulburn_fmt_m1,power_mw,38.1671
-goulburn_fmt_m1,setup_slack_ns,0.163339
+goulburn_fmt_m1,power_mw,38.1677
+goulburn_fmt_m1,setup_slack_ns,0.163253
 goulburn_fmt_m1,synth_cells,24933
 goulburn_fmt_m1,timed_endpoints,45784
-goulburn_fmt_m1,wire_length_um,2.40646e+06
+goulburn_fmt_m1,wire_length_um,2.40645e+06
 goulburn_fmt_revb,bench_frame_cycles,1600
 goulburn_fmt_revb,bench_ready_pct,60
 goulburn_fmt_revb,cell_area_um2,767395
@@ -68,11 +68,11 @@ goulburn_fmt_revb_m1,core_area_um2,2.5201e+06
 goulburn_fmt_revb_m1,die_area_um2,2.61531e+06
 goulburn_fmt_revb_m1,excepted_endpoints,15666
 goulburn_fmt_revb_m1,exceptions,14
-goulburn_fmt_revb_m1,hold_slack_ns,0.051931
+goulburn_fmt_revb_m1,hold_slack_ns,0.052725
 goulburn_fmt_revb_m1,max_delays_ns,165
 goulburn_fmt_revb_m1,period_ns,8.3333
-goulburn_fmt_revb_m1,power_mw,38.2406
-goulburn_fmt_revb_m1,setup_slack_ns,0.179798
+goulburn_fmt_revb_m1,power_mw,38.2408
+goulburn_fmt_revb_m1,setup_slack_ns,0.15345
 goulburn_fmt_revb_m1,synth_cells,24933
 goulburn_fmt_revb_m1,timed_endpoints,45784
-goulburn_fmt_revb_m1,wire_length_um,2.43106e+06
+goulburn_fmt_revb_m1,wire_length_um,2.43114e+06

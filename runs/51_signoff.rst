@@ -91,4 +91,4 @@ The grade's worst setup path runs from ``u_corner_a.hold_valid[0]`` to ``u_corne
 Not run
 -------
 
-The kit's extra DRC rule sets are not part of ``make signoff``. They ran beside this run on run 47's base GDS (whose DEF equals this run's) and on this run's grade GDS, with the results in the README's known limits.
+The kit's extra DRC rule sets are not part of ``make signoff``. They ran beside this run on run 47's base GDS (whose DEF equals this run's) and on this run's grade GDS, at nice 19 with two threads. The kit's ``sg13g2_maximal.drc`` had not ended on either after 228 and 112 CPU-minutes, so they have no result.

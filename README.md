@@ -133,7 +133,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Known limits of the checks
 
-- DRC ran without the kit's extra rule sets and without the density rules; neither is judged by `make signoff`. The block carries no metal fill, so the kit's density rules are the chip's, judged on the chip's layout after its fill, which must cover the block's area too. The extra rule sets run as one flat single-thread KLayout run of the kit's `sg13g2_maximal.drc` (`make extra-drc`, run 41); on release 1.3's base and on the grade it had not ended when this was written.
+- DRC ran without the kit's extra rule sets and without the density rules; neither is judged by `make signoff`. The block carries no metal fill, so the kit's density rules are the chip's, judged on the chip's layout after its fill, which must cover the block's area too. The extra rule sets run as one flat single-thread KLayout run of the kit's `sg13g2_maximal.drc` (`make extra-drc`). Beside run 51 it ran on run 47's base GDS, whose DEF equals run 51's, and on run 51's grade GDS. After 228 and 112 CPU-minutes it had not ended on either, and the session's stop ends both, so they have no result. No run of it has ever ended on this block.
 - `tag_reuse_c12` cannot fail on the RTL before its mend. An edge needs a low cycle before it, so eight buffer takes need 14 cycles, and at 12 channels the hold words leave within 12 cycles. It only shows that the mend keeps the restarts' own words at 12 channels.
 - A core reset shorter than its minimum of 32 `clk` cycles can end before the APB side refuses the access in flight, so the core carries the access out again, and a read can return a mix of the values before and after the reset. The minimum lengths exclude this.
 - The bridge's reset views cannot be shown by a two-state simulation. They are judged by `signoff`'s crossing check, and no run places a reset assertion in the setup window of a handshake edge.
